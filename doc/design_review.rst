@@ -45,7 +45,7 @@ R9   serious   Spare cells out of reach over back-to-back macros and behind     
                the outer macros                                                 0, rows on both sides of each counter memory, halos of at most  level
                                                                                 10 um
 R10  serious   Counter memories block the east partitions' pin clusters         South copies MX and R180, counter memories R270 with pins       Floorplan check script              partition
-                                                                                facing west
+                                                                                facing west (changed, see section 2)
 R11  moderate  A sweep in every frame keeps the partition's root clock gate     Sweep in one frame of 16, busy only for that frame              Idle power run against full load    open
                open with the PONs dark
 S1   serious   A level that is not charged restarts its decay at every frame,   A level that is not charged keeps rate and last while D < 2^w,  Model self-check, ``pol_part_tb``   passed
@@ -60,3 +60,33 @@ S3   serious   The interconnect test drives the BIST pins, so an open           
 S4   serious   ``tick_floor`` ignores stamped descriptors waiting ahead of the  ``tick_floor`` also covers the oldest stamp ahead of the        ``nith_pol_tb`` backpressure        passed
                queues, so the sweep clears a live rate                          queues when a partition's queue is empty
 ===  ========  ===============================================================  ==============================================================  ==================================  ======
+
+2. Counter memory orientation
+=============================
+
+Global route of the top overflowed in run T5 beside the counter memories,
+which stood R270 at the spine's ends and left 654 um of the spine's width
+beside each of them. The memories now lie across the spine's ends, memory 0
+R0 and memory 1 MX, with their pins facing the spine's centre and six rows
+between each memory and the core edge. The spine is 878.40 um wide, so the
+partitions' pin clusters lie about 500 um from either memory and R10's case
+does not arise. The change was reviewed in the same way, against the
+requirements and the floorplan, and its findings are listed below.
+
+===  ========  ===============================================================  ==============================================================  ==================================  ======
+ID   Severity  Failing case                                                     Fix                                                             Covered by                          Status
+===  ========  ===============================================================  ==============================================================  ==================================  ======
+R12  moderate  The north and south ports stay in the spine's middle third,      North and south ports in the columns beside the memories        Pin positions of run T8             passed
+               behind the memories, so their nets run 200 um between a memory
+               and the die edge and their buffers are drawn over the macros
+R13  minor     The memory clearance check measures only in x, so a memory       Box distance in both axes, failing under 100 um, and the        Floorplan script run with a strip   passed
+               moved up against a pin cluster from below passes                 clearance always printed                                        of 138 rows (FLW-0637)
+R14  moderate  The specification and this table still give the R270 floorplan   Sections 7.1 and 7.3 of the specification and R10 updated      This section                        passed
+R15  minor     The floorplan script quotes a crossing count that no run record  Count recorded with the run that measured it                    Run record of T6 to T10             passed
+               holds, with a width of 664 um where T5's geometry gives 654 um
+===  ========  ===============================================================  ==============================================================  ==================================  ======
+
+The reach of spare groups over the memories (115.3 um at the farthest point),
+the pin edge of the memory under R0 and MX, and the Metal5 stripes over the
+memories' supply pins were worked through and found sound.
+

@@ -333,10 +333,14 @@ carries the west-edge ports to the spine and the verdicts to the east edge,
 with a register stage at each block edge (R10).
 
 The spine holds the distributor, merge and configuration logic at its centre
-beside the partition pin clusters, and the two counter memories at its north
-and south ends, turned R270 with their pins facing west and clear of the pin
-clusters. Rows on both long sides of each counter memory keep spare cells
-within reach.
+beside the partition pin clusters, and the two counter memories across its
+north and south ends, memory 0 placed R0 and memory 1 MX, so that their pins
+face the spine's centre. Six rows lie between each memory and the core edge,
+and the spine's logic lies in front of it, so spare cells reach every point
+over the memories. The memories first stood R270 at the spine's ends, which
+left only 654 um of the spine's width beside each of them and overflowed
+global route there (run T5). The top's clock, reset and test ports lie on the
+north and south edges in the columns beside the memories.
 
 7.2 Partition
 -------------
@@ -371,21 +375,22 @@ was too small once the clock tree, hold buffers, decap and spare groups were
 in, so the partition was sized again from the cell area after the clock tree
 (run F2), with 2% for routing repair and 6.5% for decap and spares, and the
 top follows from it. The spine is sized from the top's synthesized cell area
-at 50% plus the two counter memories.
+at 50% plus the two counter memories and their halos, which gives 878.40 um
+(run T6). While the memories stood R270 it gave 873.60 um.
 
 =========================  ======================  ==================
 Item                       Size (um)               Area (mm2)
 =========================  ======================  ==================
 Partition die              1459.20 x 974.28        1.422
 Partition core             1439.04 x 952.56        1.371
-Spine width                873.60
+Spine width                878.40
 Channel                    39.84
-Block die                  3812.16 x 2008.56       7.657
+Block die                  3816.96 x 2008.56       7.667
 =========================  ======================  ==================
 
 In the partition the four macros lie flush with the west core edge, flow bank
 0 at the north, and all 291 signal pins lie on the east edge within 220 um of
-the south-east corner. The block is 2 x 1459.20 + 873.60 + 2 x 10.08 um wide
+the south-east corner. The block is 2 x 1459.20 + 878.40 + 2 x 10.08 um wide
 and 2 x 974.28 + 39.84 + 2 x 10.08 um tall.
 
 7.4 Routing layers

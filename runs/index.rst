@@ -42,4 +42,9 @@ E4    pol_part   ECO to GDS, sign-off        -0.420      -0.957     met        0
 T3    nith_pol   global route, stopped       -5.841 CTS  -2615.7    -0.024     -       -         -     36,956 after CTS       ``t3_t5_top_clock``
 T4    nith_pol   clock tree                  -6.067 CTS  -1904.0    -0.438     -       -         -     -                      ``t3_t5_top_clock``
 T5    nith_pol   global route, overflow      -5.085 CTS  -2133.0    0.000      224094  -         53.9  38,732 after CTS       ``t3_t5_top_clock``
+T6    nith_pol   global route, overflow      -2.750 CTS  -840.2     0.000      5       -         -     39,044 after CTS       ``t6_t10_top_floorplan``
+T7    nith_pol   global route, overflow      -2.696 CTS  -833.9     0.000      1       -         -     39,518 after CTS       ``t6_t10_top_floorplan``
+T8    nith_pol   global route, overflow      -2.775 CTS  -879.4     0.000      1       -         54.3  34,979 placed          ``t6_t10_top_floorplan``
+T9    nith_pol   global route, overflow      -           -          -          1       -         -     -                      ``t6_t10_top_floorplan``
+T10   nith_pol   global route                -2.394 GRT  -813.5     -0.332     0       -         -     -                      ``t6_t10_top_floorplan``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================

@@ -27,6 +27,7 @@ set max_span      [spare_setting SPARE_SPAN_UM      50]
 set skip_names    [spare_setting SPARE_SKIP_MASTERS ""]
 set ::spare_step  [spare_setting SPARE_SAMPLE_UM    5]
 set ::spare_slide [spare_setting SPARE_SLIDE_UM     20]
+set ::spare_hold  [spare_setting SPARE_HOLD         0]
 set ::spare_slid  0
 
 # Clock tree, repair and hold buffers add 15 to 20% of cell area after
@@ -399,12 +400,34 @@ dict for {y used} $::spare_used {
   dict set ::spare_used $y [lsort -integer -index 0 $used]
 }
 
+# Sites that legalization cannot clear: fixed cells, keep-outs and spares
+set ::spare_fixed [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend ::spare_fixed [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach keepout $keepouts {
+  lassign [lmap value $keepout {expr {round($value * $::spare_dbu)}}] x0 y0 x1 y1
+  dict for {y pieces} $::spare_rows {
+    if {$y < $y1 && $y + round($row_height * $::spare_dbu) > $y0} {
+      dict lappend ::spare_fixed $y [list $x0 $x1]
+    }
+  }
+}
+dict for {y used} $::spare_fixed {
+  dict set ::spare_fixed $y [lsort -integer -index 0 $used]
+}
+
 # Best free place in one row for a cell of the given width: cost, x, orient
-proc spare_free_place {y target width} {
+proc spare_free_place {y target width {table ::spare_used}} {
+  upvar #0 $table occupied
   set best [list Inf 0 R0]
   set used {}
-  if {[dict exists $::spare_used $y]} {
-    set used [dict get $::spare_used $y]
+  if {[dict exists $occupied $y]} {
+    set used [dict get $occupied $y]
   }
   foreach piece [dict get $::spare_rows $y] {
     lassign $piece x0 x1 orient step origin
@@ -460,8 +483,29 @@ proc spare_put {inst cx cy} {
   }
 
   # Where the nearest free stretch lies too far off, the cell is put on the
-  # spot and legalization makes room for it
-  if {$best_cost > $::spare_slide * $::spare_dbu} {
+  # spot and legalization makes room for it. With SPARE_HOLD, the spot is a
+  # legal site clear of fixed cells and other spares, and the group is held
+  # in place while its neighbours move. Without it, the legalizer moved the
+  # spares instead, and top-level groups in full rows spread over 127 um.
+  if {$best_cost > $::spare_slide * $::spare_dbu && $::spare_hold} {
+    set best {}
+    set best_cost Inf
+    dict for {y pieces} $::spare_rows {
+      set rise [expr {abs($y + $height / 2 - $middle)}]
+      if {$rise > 6 * $height} {
+        continue
+      }
+      lassign [spare_free_place $y $target $width ::spare_fixed] cost x orient
+      if {$cost + $rise < $best_cost} {
+        set best_cost [expr {$cost + $rise}]
+        set best [list $x $y $orient]
+      }
+    }
+    if {![llength $best]} {
+      utl::error FLW 615 "No site clear of fixed cells for [$inst getName]"
+    }
+    incr ::spare_slid
+  } elseif {$best_cost > $::spare_slide * $::spare_dbu} {
     set y [expr {round($cy * $::spare_dbu - $height / 2.0)}]
     set near [lindex [lsort -integer [lmap row_y [dict keys $::spare_rows] {expr {abs($row_y - $y)}}]] 0]
     foreach row_y [dict keys $::spare_rows] {
@@ -483,6 +527,12 @@ proc spare_put {inst cx cy} {
   }
   lappend used [list $x [expr {$x + $width}]]
   dict set ::spare_used $y [lsort -integer -index 0 $used]
+  set fixed {}
+  if {[dict exists $::spare_fixed $y]} {
+    set fixed [dict get $::spare_fixed $y]
+  }
+  lappend fixed [list $x [expr {$x + $width}]]
+  dict set ::spare_fixed $y [lsort -integer -index 0 $fixed]
 }
 
 # ----------------------------------------------------------------------------
@@ -561,7 +611,19 @@ proc spare_legalize {} {
     $object setDoNotTouch 1
   }
   set ::spare_touched {}
+  set held {}
+  if {$::spare_hold} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
 }
 

@@ -125,6 +125,10 @@ export PLACE_PINS_ARGS    = -min_distance 1 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_HALO          = 5
 
+# Six rows between each counter memory and the core edge, for spare groups
+# that reach the memory's far side
+export COUNTER_MEM_STRIP_UM = 22.68
+
 export PDN_TCL      = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/taps.tcl
 
@@ -138,6 +142,12 @@ export POST_GLOBAL_PLACE_TCL             = $(TOP_DIR)/global_place.tcl
 export EDGE_REGION_UTILIZATION           = 0.50
 export POST_RESIZE_TCL                   = $(COMMON_DIR)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
+
+# Spare groups over the spine, the channels and the counter memories, as in
+# the partition. Points over a partition are served by its own groups.
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
+export SPARE_SKIP_MASTERS    = pol_part
+export SPARE_HOLD            = 1
 
 # Slow transitions count from 70% under the limit (0.75 of 2.51 ns at the
 # slow corner), which takes weak gates off the long spine and channel wires
@@ -181,11 +191,12 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/grt_report.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Global route ran over an hour of extra iterations at the spine's centre
-# in T3 and T5 and did not reach zero overflow. It now stops after ten and
-# hands what overflow is left to the detailed router, which has at most 30
-# iterations. The overflow it leaves is listed with the run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The flow's incremental steps after global route stop on any overflow that
+# is left. With the counter memories across the spine's ends, ten extra
+# iterations left one overflowed track at the south memory's pin edge (runs
+# T8 and T9, 29% of all tracks used), and each iteration takes seconds, so
+# global route gets up to 40. The overflow it leaves is listed with the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # Decap as a share of the cell area, as in the partition

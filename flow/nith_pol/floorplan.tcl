@@ -60,32 +60,45 @@ if {$channel > round(40 * $dbu)} {
 # ----------------------------------------------------------------------------
 # Counter memories
 # ----------------------------------------------------------------------------
-# Memory 0 serves the north partitions and memory 1 the south ones. Turned
-# R270, the pin edge faces west, into the spine. Each is centred in the spine
-# and flush with the core edge, so rows run along both long sides.
+# Memory 0 serves the north partitions and memory 1 the south ones. Each lies
+# across its end of the spine, centred, with its pin edge facing the spine's
+# centre: memory 0 R0 (pins on its south edge) and memory 1 MX (pins on its
+# north edge). Turned R270 (pins west) in run T5, each stood 685 um tall and
+# left 654 um of the spine's width beside it, where 4,591 nets crossed the
+# line y = 600 um and global route overflowed. Across the spine's ends the
+# memories leave the full spine width to the logic between them. A strip of
+# rows lies between each memory and the core edge, so that spare groups reach
+# the macro's far side (R9).
 set spine_left  [expr {$west + $part_width}]
 set spine_right $east
 set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
+set site_width  [$site getWidth]
+set row_height  [$site getHeight]
 
 set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
-set sram_width  [$sram getHeight]
-set sram_height [$sram getWidth]
+set sram_width  [$sram getWidth]
+set sram_height [$sram getHeight]
 set x [expr {($spine_left + $spine_right - $sram_width) / 2}]
 set x [expr {$x - ($x - [$core xMin]) % $site_width}]
 
+set strip [expr {round($::env(COUNTER_MEM_STRIP_UM) * $dbu)}]
+if {$strip % $row_height != 0} {
+  utl::error FLW 640 "COUNTER_MEM_STRIP_UM is not a whole number of rows"
+}
+set setback [expr {$strip + round($::env(MACRO_HALO) * $dbu)}]
+
 place_fixed [find_instance u_counter_mem/u_mem0/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist] \
-  R270 $x [expr {[$core yMax] - $sram_height}]
+  R0 $x [expr {[$core yMax] - $setback - $sram_height}]
 place_fixed [find_instance u_counter_mem/u_mem1/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist] \
-  R270 $x [$core yMin]
+  MX $x [expr {[$core yMin] + $setback}]
 
 # ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
 # Every partition pin must lie on the spine edge within 220 um of the
-# channel. Every counter memory pin must lie on the memory's west edge, and
-# no memory may stand within 100 um of a pin cluster that it faces, so the
-# cluster's nets can fan out into the spine.
+# channel. Every counter memory pin must lie on the memory's edge that faces
+# the spine's centre, and no memory may stand within 100 um of a pin cluster
+# that it faces, so the cluster's nets can fan out into the spine.
 proc signal_pin_box {inst} {
   set box {}
   foreach iterm [$inst getITerms] {
@@ -125,27 +138,25 @@ foreach name {u_counter_mem/u_mem0/u_macro u_counter_mem/u_mem1/u_macro} {
   set inst [$block findInst $name]
   set box [$inst getBBox]
   lassign [signal_pin_box $inst] x0 y0 x1 y1
-  if {$x0 != [$box xMin] || $x1 > [$box xMin] + round(1 * $dbu)} {
-    utl::error FLW 636 "$name pins are not on its west edge"
+  set facing_south [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2}]
+  if {$facing_south ? ($y0 != [$box yMin] || $y1 > [$box yMin] + round(1 * $dbu))
+                    : ($y1 != [$box yMax] || $y0 < [$box yMax] - round(1 * $dbu))} {
+    utl::error FLW 636 "$name pins are not on the edge facing the spine's centre"
   }
+  set edge_name [expr {$facing_south ? "south" : "north"}]
   set clearance ""
   foreach cluster $clusters {
     lassign $cluster edge low high
-    if {$low > [$box yMax] + $halo || $high < [$box yMin] - $halo} {
-      continue
-    }
-    set distance [expr {min(abs([$box xMin] - $edge), abs([$box xMax] - $edge))}]
+    set dx [expr {max([$box xMin] - $edge, $edge - [$box xMax], 0)}]
+    set dy [expr {max([$box yMin] - $high, $low - [$box yMax], 0)}]
+    set distance [expr {hypot($dx, $dy)}]
     if {$distance < round(100 * $dbu)} {
-      utl::error FLW 637 "$name stands [expr {double($distance) / $dbu}] um from a pin cluster"
+      utl::error FLW 637 [format "%s stands %.2f um from a pin cluster" $name [expr {$distance / $dbu}]]
     }
     set clearance [expr {$clearance eq "" ? $distance : min($clearance, $distance)}]
   }
-  if {$clearance eq ""} {
-    utl::info FLW 638 "$name pins on the west edge, no pin cluster beside it"
-  } else {
-    utl::info FLW 639 [format "%s pins on the west edge, %.2f um from the pin clusters beside it" \
-      $name [expr {double($clearance) / $dbu}]]
-  }
+  utl::info FLW 639 [format "%s pins on the %s edge, %.2f um from the nearest pin cluster" \
+    $name $edge_name [expr {$clearance / $dbu}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -6,9 +6,11 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Signals route only in the spine and the channels, since the partitions
-# block Metal1 to Metal5.
+# block Metal1 to Metal5. With 0.20 on Metal3, one gcell in front of the
+# south counter memory kept an overflow of one track, which stops the flow's
+# incremental steps (run T8, 29% of all tracks used).
 set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 

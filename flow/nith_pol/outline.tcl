@@ -21,9 +21,9 @@ if {$partition eq "NULL" || $sram eq "NULL"} {
 set part_width  [um [$partition getWidth]]
 set part_height [um [$partition getHeight]]
 
-# Turned R270 in the spine, so the long side runs north-south
-set sram_width  [um [$sram getHeight]]
-set sram_height [um [$sram getWidth]]
+# Placed R0 and MX across the spine's ends, so the long side runs east-west
+set sram_width  [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
 
 # ----------------------------------------------------------------------------
 # Spine logic area
@@ -53,14 +53,14 @@ set logic_area [expr {$cell_area + $flops * $scan_growth}]
 # Spine width
 # ----------------------------------------------------------------------------
 # The spine's rows take the logic at SPINE_UTILIZATION. The counter memories
-# sit flush with the north and south core edges, so their halos cover three
-# sides, and the partitions' halos run along both spine edges. The channels
-# are left for the edge registers and repeaters.
+# lie across the spine's ends with a strip of rows behind them, so a halo
+# surrounds each, and the partitions' halos run along both spine edges. The
+# channels are left for the edge registers and repeaters.
 set margin    $::env(EDGE_MARGIN_UM)
 set channel   $::env(CHANNEL_UM)
 set halo      $::env(MACRO_HALO)
 set core_height [expr {2 * $part_height + $channel}]
-set sram_blocked [expr {2 * ($sram_width + 2 * $halo) * ($sram_height + $halo)}]
+set sram_blocked [expr {2 * ($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
 set spine_area   [expr {$logic_area / $::env(SPINE_UTILIZATION) + $sram_blocked}]
 set spine_width  [expr {$spine_area / $core_height + 2 * $halo}]
 

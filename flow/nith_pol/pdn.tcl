@@ -76,14 +76,14 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # ----------------------------------------------------------------------------
 # Counter memories
 # ----------------------------------------------------------------------------
-# VDD!, VDDARRAY! and VSS! run on Metal4 across the macro, east-west once it
-# is turned R270. The spine's TopMetal1 straps cross them, 25 um apart with
-# alternating nets, and drop a via stack at each crossing. VDD! reaches only
-# 47 um in from the pin edge; at the spine's strap offset one VDD strap
-# crosses that reach (sign-off's grid check reads the connection). No Metal5 stripe is drawn over the macro: a north-south Metal5
-# stripe cuts every horizontal Metal5 track that crosses it, and Metal5 is
-# the only east-west layer left over a macro whose obstruction covers Metal1
-# to Metal4 (run T2: 1,141 overflowed gcells over the two macros).
+# VDD!, VDDARRAY! and VSS! run upright on Metal4 across the macro, which lies
+# R0 or MX across the spine's end, parallel to the spine's TopMetal1 straps.
+# Metal5 stripes cross them, as in the partition's SRAM grid, and the
+# TopMetal1 straps cross the stripes. Metal5 runs east-west, so the stripes
+# take only their own tracks from routes over the macro. VDD! reaches only
+# 47 um in from the pin edge, which three VDD stripes cross.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE \
   -halo {0 0 0 0} -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_stripe  -grid sram -layer Metal5 -width 2.00 -pitch 15.12 -offset 5.00
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

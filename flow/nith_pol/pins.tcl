@@ -39,12 +39,24 @@ set_io_pin_constraint -region left:$channel_low-$channel_high  -pin_names $west
 set_io_pin_constraint -region right:$channel_low-$channel_high -pin_names $east
 
 # ----------------------------------------------------------------------------
-# North and south edges, at the spine
+# North and south edges, beside the counter memories
 # ----------------------------------------------------------------------------
-# A partition's scan chains leave on the third of the spine edge next to
-# its own pins, so that none crosses the channel. From the far edge the
-# wire alone took 0.53 ns of the 0.7 ns that the scan budget leaves. The
-# chains are found by the partition that each port reaches.
+# The counter memories lie across the spine's ends, so the north and south
+# pins take the columns beside them. Behind a memory, a pin's net ran 200 um
+# between the memory and the die edge before it reached the spine, and
+# global placement drew its buffer over the macro.
+set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set halo $::env(MACRO_HALO)
+set left_column  [format "%.2f-%.2f" $spine_left \
+  [expr {($spine_left + $spine_right - $sram_width) / 2 - $halo}]]
+set right_column [format "%.2f-%.2f" [expr {($spine_left + $spine_right + $sram_width) / 2 + $halo}] \
+  $spine_right]
+
+# A partition's scan chains leave on the column next to its own pins, so that
+# none crosses the channel. From the far edge the wire alone took 0.53 ns of
+# the 0.7 ns that the scan budget leaves. The chains are found by the
+# partition that each port reaches.
 proc chains_of {partition} {
   set names {}
   foreach name [ports {scan_in* scan_out*}] {
@@ -59,14 +71,9 @@ proc chains_of {partition} {
   return $names
 }
 
-set third [expr {($spine_right - $spine_left) / 3}]
-set west_third [format "%.2f-%.2f" $spine_left [expr {$spine_left + $third}]]
-set middle     [format "%.2f-%.2f" [expr {$spine_left + $third}] [expr {$spine_right - $third}]]
-set east_third [format "%.2f-%.2f" [expr {$spine_right - $third}] $spine_right]
-
 set placed {}
-foreach {partition side} [list u_part0 top:$west_third u_part1 top:$east_third \
-                               u_part2 bottom:$west_third u_part3 bottom:$east_third] {
+foreach {partition side} [list u_part0 top:$left_column u_part1 top:$right_column \
+                               u_part2 bottom:$left_column u_part3 bottom:$right_column] {
   set chains [chains_of $partition]
   if {[llength $chains] == 0} {
     utl::error FLW 622 "No scan ports reach $partition"
@@ -82,8 +89,8 @@ foreach name [ports {tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*
     lappend south $name
   }
 }
-set_io_pin_constraint -region top:$middle    -pin_names $north
-set_io_pin_constraint -region bottom:$middle -pin_names $south
+set_io_pin_constraint -region top:$right_column   -pin_names $north
+set_io_pin_constraint -region bottom:$left_column -pin_names $south
 
 utl::info FLW 621 [format "%d west, %d east, %d north, %d south and %d partition chain pins; channel y %.2f to %.2f, spine x %.2f to %.2f" \
   [llength $west] [llength $east] [llength $north] [llength $south] [llength $placed] \

@@ -68,6 +68,11 @@ foreach {module side} {u_west_port west u_east_port east} {
 # cell is therefore held to the spine, which the floorplan plans for it,
 # and the channels keep the port registers and the buffers that later steps
 # add. release.tcl removes the region with the port regions.
+#
+# The region also leaves out the strips of rows behind the counter memories,
+# which are kept for spare groups. With logic in the strip behind the south
+# memory, its nets and clock leaves overflowed global route along the
+# memory's edge (run T6).
 set spine_left  [expr {[[$block getDieArea] xMin] + round($::env(EDGE_MARGIN_UM) * $dbu) + [$partition getWidth]}]
 set spine_right [expr {[[$block getDieArea] xMax] - round($::env(EDGE_MARGIN_UM) * $dbu) - [$partition getWidth]}]
 set members {}
@@ -81,7 +86,9 @@ foreach inst [$block getInsts] {
 }
 set region [odb::dbRegion_create $block spine]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$spine_left + $halo}] [$core yMin] [expr {$spine_right - $halo}] [$core yMax]
+set strip [expr {round($::env(COUNTER_MEM_STRIP_UM) * $dbu)}]
+odb::dbBox_create $region [expr {$spine_left + $halo}] [expr {[$core yMin] + $strip}] \
+  [expr {$spine_right - $halo}] [expr {[$core yMax] - $strip}]
 set group [odb::dbGroup_create $region spine]
 foreach inst $members {
   $group addInst $inst

@@ -141,7 +141,7 @@ $(TOP)/3_3_place_gp.odb: $(STAMPS)/top_gp.sha256
 VIEW_LIBS := $(filter %.lib,$(VIEW_FILES))
 
 $(STAMPS)/top_place.sha256: $(TOP)/3_3_place_gp.odb $(TOP)/2_floorplan.sdc $(STAMPS)/top_place.settings \
-	flow/common/supplies.tcl $(VIEW_LIBS)
+	flow/common/supplies.tcl flow/common/spares.tcl $(VIEW_LIBS)
 $(TOP)/3_5_place_dp.odb $(TOP)/3_place.sdc &: $(STAMPS)/top_place.sha256
 	$(call orfs,nith_pol) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 

@@ -1,0 +1,92 @@
+.. ============================================================================
+.. t6_t10_top_floorplan.rst
+.. Top runs T6 to T10: counter memories across the spine's ends
+.. ============================================================================
+
+====================================================
+T6 to T10: counter memories across the spine's ends
+====================================================
+
+All five ran on 4 threads with the partition views of run E4, from the
+floorplan on (T9 and T10 from global route on, on T8's clock tree).
+
+Cause
+=====
+
+Run T5's global route overflowed by 224,094 tracks. Its clock-tree database
+was read again for this record: 4,591 nets have a bounding box across the
+line y = 600 um, where the south counter memory, turned R270, stood 685 um
+tall in the middle of the spine and left 654 um of the spine's width to the
+logic. The memory's obstruction covers Metal1 to Metal4, so the vertical
+layers had no tracks over it, and the logic south of the spine's centre was
+split into two strips of about 330 um. Global route wirelength was 9.53 m
+for 6.29 m of bounding boxes, and the distributor queues alone held 1.81 m
+of them.
+
+Fix
+===
+
+The counter memories now lie across the spine's ends, memory 0 R0 and memory
+1 MX, with their pins facing the spine's centre. Six rows lie between each
+memory and the core edge for spare groups. The memories' upright Metal4
+supply pins are crossed by Metal5 stripes, as in the partition, and the
+spine's TopMetal1 straps cross the stripes. The spine grows by 4.80 um to
+878.40 um, since its width now counts a halo all round each memory.
+
+T7 tried the same floorplan with the spine at 42% (1012.80 um) to see
+whether the width decided the route. It did not:
+
+=============================  ==========  ==========  ==========
+Item                           T5          T6          T7
+=============================  ==========  ==========  ==========
+Spine width (um)               873.60      878.40      1012.80
+Setup WNS after CTS (ns)       -5.085      -2.750      -2.696
+Failing setup endpoints        1,623       436         504
+Global route wirelength (m)    9.53        4.40        4.51
+Tracks used                    65.6%       29.3%       26.2%
+Overflow after 10 iterations   224,094     5           1
+=============================  ==========  ==========  ==========
+
+T6's floorplan was kept. Its first attempt, and T7's, stopped in spare-group
+placement, which the top now runs as the partition does: in full rows the
+legalizer moved the spare cells instead of their neighbours, and one group
+spread over 126.7 um (FLW-0611). With SPARE_HOLD the spares take legal sites
+clear of fixed cells and are held while their neighbours move; the widest
+group is then 39.8 um.
+
+The five remaining overflows of T6 lay in the strip of rows behind the south
+memory, where global placement had put part of the merge's order queue.
+The spine's placement region now leaves both strips out (T8), which left one
+overflowed track in front of the south memory. The flow's incremental steps
+after global route stop on any overflow (GRT-0116). Metal3's adjustment of
+0.15 in place of 0.20 (T9) moved the track to the memory's pin edge; forty
+extra iterations in place of ten (T10) removed it, in seconds each:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          389746        181514           46.57%             0 /  0 /  0
+    Metal3          490133        223087           45.52%             1 /  0 /  1
+    Total          1911735        549756           28.76%             1 /  0 /  1      (T9)
+    Total          1911735        545790           28.55%             0 /  0 /  0      (T10)
+
+Figures of T10
+==============
+
+========================================  ============
+Item                                      T10
+========================================  ============
+Cells after placement                     34,979
+Spine utilization after placement         54.3%
+Spare groups, reach, widest group         124, 118.3 um, 39.8 um
+Setup WNS after CTS (ns)                  -2.775
+Setup WNS at global route (ns)            -2.394
+Setup TNS at global route (ns)            -813.5
+Hold WNS at global route (ns)             -0.332 (44 endpoints)
+Overflow                                  0
+========================================  ============
+
+The top's timing is not closed. The tree builder still pads the registers
+to about 3.7 ns behind the clock port, so every input port needs about 3.4
+ns of hold delay (974 hold buffers in T6) and the output ports lose that
+time from their budget (``cfg_out_data`` at -1.21 ns before repair).

@@ -15,14 +15,14 @@ between them.
 
 ![Placed top](doc/images/nith_pol_layout.png)
 
-The top as placed in run T5: the four partitions (grey) beside the spine,
-the counter memories at its ends, and the spine's logic by module.
+The top as placed in run T8: the four partitions (grey) beside the spine,
+the counter memories across its ends, and the spine's logic by module.
 
 **The design is not signed off.** The partition is routed to GDS with fill
-and its sign-off fails on the items listed below. The top has a clock tree
-but its global route does not converge with the current floorplan (run T5:
-224,094 overflowed tracks), so it has no routed layout, and its sign-off
-checks that read a layout cannot run.
+and its sign-off fails on the items listed below. The top's global route
+converges since the counter memories were laid across the spine's ends (run
+T10: no overflow, where T5 left 224,094 overflowed tracks); its timing is not
+closed.
 
 ## Targets
 
@@ -49,8 +49,9 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Scan shift, 20 chains | every chain end to end | SCAN PASS (partition E4, top placed) | `make check-scan`, E4 |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
-| Top after clock tree | >= 0 ns | -5.085 ns, skew 3.10 ns | T5 |
-| Top global route overflow | 0 | 224,094 after 10 extra iterations | T5 |
+| Top after clock tree | >= 0 ns | -2.775 ns (T5: -5.085 ns) | T8 |
+| Top at global route | >= 0 ns | setup -2.394 ns, hold -0.332 ns | T10 |
+| Top global route overflow | 0 | 0 (T5: 224,094) | T10 |
 | Channel between partitions | <= 40 um | 39.84 um | T5 |
 | Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 26,993 final | E4 |
 | Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 38,732 after the clock tree | T5 |
@@ -83,12 +84,11 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition DRC: only TM2.c, the global TopMetal2 density, which a
   partition without TopMetal2 cannot meet (a locked limit that misstates
   the requirements, listed as such).
-- The top: global route overflows in the spine's southern half, beside the
-  south partitions' pin clusters and over the counter memories (run T5), so
-  the top is not routed, has no GDS, and every sign-off check that reads the
-  top's layout fails for want of it. Its clock tree pads the registers to
-  the deepest clock-gate tree (3.1 ns of setup skew, -5.09 ns after the tree,
-  run T5). A floorplan change comes first; it was not tried in this pass.
+- The top: the counter memories now lie across the spine's ends and global
+  route has no overflow (run T10). The tree builder pads the registers to
+  about 3.7 ns behind the clock port, so the inputs take about 3.4 ns of hold
+  delay and the outputs lose that time (setup -2.394 ns and hold -0.332 ns
+  at global route).
 - Own checks that need the top's routed layout have not run on one: flat
   timing, TopMetal2 spacing on a top GDS, the top's IR and decap/spares.
 - Block mutants 25 of 30 against the bar of 26; the survivors are explained
@@ -99,7 +99,9 @@ changed `rtl/`. The runs of this pass (R4, E2 to E4, T3 to T5) called for
 no RTL change; from here on an RTL change names the report, review finding
 or failing test that asks for it. The outline that 52% utilization gives
 each level is in the specification (7.3 Outline): partition 1459.20 x
-974.28 um (1.422 mm2), block 3812.16 x 2008.56 um (7.657 mm2).
+974.28 um (1.422 mm2), block 3816.96 x 2008.56 um (7.667 mm2). The
+block's outline grew by 4.80 um of spine width when the counter memories
+were laid across the spine's ends (run T6).
 
 ## Documents
 
@@ -123,7 +125,7 @@ runs the sign-off function checks of both levels, the partition flow through glo
 placement and repair, the early sign-off of both levels, the floorplan check and the
 four-state simulation. `make gds` takes the partition to GDS, `make eco` repairs the
 routed partition and streams the final GDS, `make signoff-pol_part` signs it off, and
-`make top-route` takes the top through routing (its global route does not converge yet, run T5). The project's own checks, outside `signoff`: `tests/mbist/run.sh` (faulty-SRAM MBIST),
+`make top-gds` takes the top to GDS. The project's own checks, outside `signoff`: `tests/mbist/run.sh` (faulty-SRAM MBIST),
 `tests/fourstate/run.sh` (four-state simulation), `make check-scan` (scan shift through
 all 20 chains), `make check-floorplan`, `scripts/check_decap_spares.py`,
 `scripts/check_ir_em.py`, `scripts/check_tm2_spacing.py`, `scripts/flat_timing.sh`,
