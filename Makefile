@@ -210,7 +210,9 @@ include flow/nith_pol/backend.mk
 # default. FACTS_ODB picks another database, as CI does.
 FACTS_ODB   ?= $(PART)/3_3_place_gp.odb
 FACTS_STAGE ?= placed
-FACTS_DIR := $(PART_REPORTS)/facts_$(basename $(notdir $(FACTS_ODB)))
+# The folder names the database's variant too, so that base/6_final.odb and
+# eco/6_final.odb never share facts
+FACTS_DIR := $(PART_REPORTS)/facts_$(notdir $(patsubst %/,%,$(dir $(FACTS_ODB))))_$(basename $(notdir $(FACTS_ODB)))
 
 $(FACTS_DIR)/%.json: $(FACTS_ODB) constraints/pol_part/%.sdc flow/common/floorplan_facts.tcl
 	@mkdir -p $(@D)

@@ -5,15 +5,15 @@ nith_pol,bench_offered_mdps,108.03
 nith_pol,bench_throughput_mdps,120
 nith_pol,synth_cells,27611
 pol_part,bench_latency_cycles,9
-pol_part,cell_area_um2,456351
+pol_part,cell_area_um2,456204
 pol_part,core_area_um2,1.37077e+06
 pol_part,die_area_um2,1.42167e+06
 pol_part,excepted_endpoints,0
 pol_part,exceptions,3
-pol_part,hold_slack_ns,0.061307
+pol_part,hold_slack_ns,0.062543
 pol_part,period_ns,8.333
-pol_part,power_mw,21.6737
-pol_part,setup_slack_ns,-0.41991
+pol_part,power_mw,21.6514
+pol_part,setup_slack_ns,-0.19974
 pol_part,synth_cells,20718
 pol_part,timed_endpoints,27758
-pol_part,wire_length_um,1.75907e+06
+pol_part,wire_length_um,1.75832e+06

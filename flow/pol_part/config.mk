@@ -158,3 +158,4 @@ export ECO_SLEW_MARGIN         = 70
 # check and failed sign-off's in run E2; at 20% under, 90 diodes went in and
 # four nets still failed sign-off's check, at ratios up to 272.9 (run E3).
 export ECO_ANTENNA_MARGIN      = 40
+export ECO_ANTENNA_ROUNDS      = 4

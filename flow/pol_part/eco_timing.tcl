@@ -45,7 +45,7 @@ proc net_pins {block} {
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
       lassign [$inst getLocation] x y
-      lappend list "[$inst getName]/[[$pin getMTerm] getName]@$x,$y,[$inst getOrient]"
+      lappend list "[$inst getName]/[[$pin getMTerm] getName]@$x,$y,[$inst getOrient],[[$inst getMaster] getName]"
     }
     foreach pin [$net getBTerms] {
       lappend list [$pin getName]
@@ -82,6 +82,7 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
 # An SRAM output reaches its loads over a long routed wire, which the
 # resizer did not buffer (run E1: up to 103.9 fF against the 64 fF of the
 # SRAM views). Every SRAM output whose extracted load at the slow corner is
@@ -178,20 +179,29 @@ check_placement
 # ----------------------------------------------------------------------------
 # Rerouting
 # ----------------------------------------------------------------------------
-# The incremental global route stopped inside repair_timing on a wire that
-# no longer reached its pin (GRT-0703), so the layout is routed again from
-# global route on, with the settings of the routing stage
+# Only the nets that the repair changed or moved lose their wires; every
+# other net keeps its routing and so its extraction. A full global and
+# detailed route after the repair moved those nets too and lost 0.48 ns of
+# the repair's slack (run E4), and a full detailed route along the old guides
+# spent half an hour on each of its later iterations (run E5). Global route
+# gives every net new guides, which the detailed router follows only for the
+# nets that have no wires. The incremental global route is not used: with it
+# running, repair_timing stopped on a wire that no longer reached its pin
+# (GRT-0703), and started after the repair it left the new nets unrouted
+# (1,097 nets without guides, run E6).
 set after [net_pins $block]
-set changed 0
+set changed {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr changed
+    lappend changed $name
   }
 }
-utl::info FLW 902 "$changed nets changed or new"
+utl::info FLW 902 "[llength $changed] nets changed or new"
 report_slack "After repair"
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -200,19 +210,40 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
   {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
 
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+      && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 906 "$unguided nets have no route guides after the incremental global route"
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
   -droute_end_iter 64 -verbose 1
+
 # The router's antenna check passed two nets that sign-off's check finds over
 # the ratio of 200 (run E2: 216.6 and 240.8), so diodes go in from
-# ECO_ANTENNA_MARGIN % under the limit
-set cells_before [llength [$block getInsts]]
-repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-if {[llength [$block getInsts]] > $cells_before} {
-  utl::info FLW 905 "[expr {[llength [$block getInsts]] - $cells_before}] antenna diodes added"
+# ECO_ANTENNA_MARGIN % under the limit. Each new route can break the rule
+# again (run E4: two nets that the last route made), so repair and route
+# repeat until no diode is added.
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set cells_before [llength [$block getInsts]]
+  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  set added [expr {[llength [$block getInsts]] - $cells_before}]
+  utl::info FLW 905 "Antenna round $round: $added diodes added"
+  if {$added == 0} {
+    break
+  }
   detailed_placement
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
     -droute_end_iter 64 -verbose 1
+}
+if {$added} {
+  utl::error FLW 907 "Antenna repair still added diodes in round $::env(ECO_ANTENNA_ROUNDS)"
 }
 
 filler_placement $::env(FILL_CELLS)
