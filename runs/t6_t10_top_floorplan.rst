@@ -90,3 +90,27 @@ The top's timing is not closed. The tree builder still pads the registers
 to about 3.7 ns behind the clock port, so every input port needs about 3.4
 ns of hold delay (974 hold buffers in T6) and the output ports lose that
 time from their budget (``cfg_out_data`` at -1.21 ns before repair).
+
+Detailed route of T10
+=====================
+
+T10's detailed route ran on 4 threads with decap inserted before it. It
+did not finish in this pass:
+
+=========  ==========  ============
+Iteration  Violations  Elapsed
+=========  ==========  ============
+0          43,557      22.9 min
+1          24,678      24.4 min
+2          22,946      23.2 min
+3          8,327       42.7 min
+4          7,555       at 70%, after 27 min
+=========  ==========  ============
+
+Single workers held the third and fourth iterations for about ten minutes
+each, so the violations gather in a few places. The router writes its
+violation report only at its end, so where they lie was not seen. The next
+run should write the report at each iteration and use more threads, and
+the global-route adjustments that spread routes further (Metal2 0.40 here)
+are a candidate once the report shows the cause.
+

@@ -6,6 +6,10 @@
 include = "signoff/nith_pol.limits.toml"
 design  = "designs/nith_pol.json"
 
+# The top's layout holds four partitions and about 40,000 cells of its own,
+# so every tool gets three times its usual time-out
+patience = 3
+
 [vars]
 part  = "build/pol_part/results/ihp-sg13g2/pol_part/eco"
 views = "build/pol_part_views_tree"

@@ -18,11 +18,14 @@ between them.
 The top as placed in run T8: the four partitions (grey) beside the spine,
 the counter memories across its ends, and the spine's logic by module.
 
-**The design is not signed off.** The partition is routed to GDS with fill
-and its sign-off fails on the items listed below. The top's global route
+**The design is not signed off.** The partition is routed to GDS with fill,
+and its sign-off is OPEN with 27 checks passed and two open (setup slack and
+the TopMetal2 density that a partition cannot meet, run E7). The top's global route
 converges since the counter memories were laid across the spine's ends (run
-T10: no overflow, where T5 left 224,094 overflowed tracks); its timing is not
-closed.
+T10: no overflow, where T5 left 224,094 overflowed tracks), but its detailed
+route did not finish in this pass (about 7,500 violations after five
+iterations on 4 threads), so the top has no GDS and its sign-off checks that
+read a layout cannot run. Its timing is not closed.
 
 ## Targets
 
@@ -34,7 +37,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Full load carried (108 M/s offered) | no growing backlog | 108.11 of 108.03 M/s | same |
 | Partition latency | <= 11 cycles | 9 cycles | partition bench, E7 |
 | MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | sign-off of the top, 5b740d7 |
-| MBIST run, partition final netlist | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top synthesized netlist) | `scripts/mbist_final.sh`, E4 |
+| MBIST run, partition final netlist | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top synthesized netlist) | `scripts/mbist_final.sh`, E7 |
 | Partition routed setup, slow corner, sign-off | >= 0 ns | -0.200 ns, 5 endpoints, `verd_ready` to the output queue's clock-gate enable (E4: -0.420 ns) | E7 |
 | Partition routed hold, every corner, sign-off | >= 0 ns | met (0.063 ns) | E7 |
 | Partition capacitance and slew, sign-off | no violation | none (35 and 10 in E1) | E7 |
@@ -60,7 +63,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Block mutants | 85% / 70% | 25 of 30 (83.3%) / 16 of 20 | sign-off of the top, 5b740d7 |
 | Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
 | Idle power | <= 15% of full load | 13.51% (partition final netlist x 4, top synthesized, no SPEF; passes) | `scripts/idle_power.sh` |
-| Top layout checks | see specification | not run: no routed top | T5 |
+| Top layout checks | see specification | not run: no routed top | T10 |
 
 ## Status
 
@@ -84,15 +87,18 @@ Open, each listed in `signoff/pending` with its figure:
   route has no overflow (run T10). The tree builder pads the registers to
   about 3.7 ns behind the clock port, so the inputs take about 3.4 ns of hold
   delay and the outputs lose that time (setup -2.394 ns and hold -0.332 ns
-  at global route).
+  at global route). Its detailed route fell from 43,557 to about 7,500
+  violations in five iterations on 4 threads and had not finished when the
+  pass ended, so the top has no GDS and every sign-off check that reads the
+  top's layout fails for want of it.
 - Own checks that need the top's routed layout have not run on one: flat
   timing, TopMetal2 spacing on a top GDS, the top's IR and decap/spares.
 - Block mutants 25 of 30 against the bar of 26; the survivors are explained
   in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 8a5e9c4, the last commit that
-changed `rtl/`. The runs of this pass (R4, E2 to E4, T3 to T5) called for
-no RTL change; from here on an RTL change names the report, review finding
+changed `rtl/`. The runs since (R4, E2 to E7, T3 to T10) called for no RTL
+change; from here on an RTL change names the report, review finding
 or failing test that asks for it. The outline that 52% utilization gives
 each level is in the specification (7.3 Outline): partition 1459.20 x
 974.28 um (1.422 mm2), block 3816.96 x 2008.56 um (7.667 mm2). The
