@@ -104,13 +104,29 @@ Iteration  Violations  Elapsed
 1          24,678      24.4 min
 2          22,946      23.2 min
 3          8,327       42.7 min
-4          7,555       at 70%, after 27 min
+4          6,688       42.4 min
 =========  ==========  ============
 
+After the fifth iteration (index 4) the violations were mostly on Metal2,
+the layer that reaches the cells' pins, while Metal4 and Metal5 carried
+little of the wiring:
+
+::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4 Metal5
+    Metal Spacing        6      0   1685      0    286      0     96     20
+    Short                0      0   2854      1    707      0    821    204
+    Total wire length on LAYER Metal2 = 1152714 um.
+    Total wire length on LAYER Metal3 = 1395201 um.
+    Total wire length on LAYER Metal4 = 569445 um.
+    Total wire length on LAYER Metal5 = 413560 um.
+
 Single workers held the third and fourth iterations for about ten minutes
-each, so the violations gather in a few places. The router writes its
-violation report only at its end, so where they lie was not seen. The next
-run should write the report at each iteration and use more threads, and
-the global-route adjustments that spread routes further (Metal2 0.40 here)
-are a candidate once the report shows the cause.
+each, so the violations gather in a few places, and the router's own report
+of where they lie had not been written when the pass ended. Global route
+used 46% of Metal2 and 15% of Metal4 and Metal5, so a larger Metal2
+adjustment than 0.40, which moves long routes up, is the first candidate,
+to be judged at global route. The input ports' hold buffers (989 after the
+tree) stand in the channels' seven rows with the port registers and are the
+first place to look.
 

@@ -23,7 +23,7 @@ and its sign-off is OPEN with 27 checks passed and two open (setup slack and
 the TopMetal2 density that a partition cannot meet, run E7). The top's global route
 converges since the counter memories were laid across the spine's ends (run
 T10: no overflow, where T5 left 224,094 overflowed tracks), but its detailed
-route did not finish in this pass (about 7,500 violations after five
+route did not finish in this pass (6,688 violations after five
 iterations on 4 threads), so the top has no GDS and its sign-off checks that
 read a layout cannot run. Its timing is not closed.
 
@@ -62,7 +62,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Partition coverage | 90% lines and branches | passed | E7 |
 | Block mutants | 85% / 70% | 25 of 30 (83.3%) / 16 of 20 | sign-off of the top, 5b740d7 |
 | Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
-| Idle power | <= 15% of full load | 13.51% (partition final netlist x 4, top synthesized, no SPEF; passes) | `scripts/idle_power.sh` |
+| Idle power | <= 15% of full load | 13.51% (partition final netlist x 4, top synthesized, no SPEF; passes) | `scripts/idle_power.sh`, E7 |
 | Top layout checks | see specification | not run: no routed top | T10 |
 
 ## Status
@@ -71,7 +71,9 @@ Closed: the specification, interface datasheet and review table; the reference
 model; the RTL of both levels, frozen (below); both benches; the four-state
 check; the MBIST fault test; scan chains of both levels with the shift
 simulation passing on all 20; the partition from RTL to GDS with an ECO stage
-and density and Activ fill; CI.
+that keeps the routing of the nets it leaves alone, and density and Activ
+fill; the top's floorplan, placement with spare groups, clock tree and
+global route; CI.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -87,10 +89,12 @@ Open, each listed in `signoff/pending` with its figure:
   route has no overflow (run T10). The tree builder pads the registers to
   about 3.7 ns behind the clock port, so the inputs take about 3.4 ns of hold
   delay and the outputs lose that time (setup -2.394 ns and hold -0.332 ns
-  at global route). Its detailed route fell from 43,557 to about 7,500
+  at global route). Its detailed route fell from 43,557 to 6,688
   violations in five iterations on 4 threads and had not finished when the
   pass ended, so the top has no GDS and every sign-off check that reads the
-  top's layout fails for want of it.
+  top's layout fails for want of it. The top's sign-off without a layout is
+  OPEN with 7 checks passed (lock, design, size, bench, coverage, goals,
+  record) and every open item on the pending list.
 - Own checks that need the top's routed layout have not run on one: flat
   timing, TopMetal2 spacing on a top GDS, the top's IR and decap/spares.
 - Block mutants 25 of 30 against the bar of 26; the survivors are explained
