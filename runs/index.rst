@@ -47,6 +47,7 @@ T7    nith_pol   global route, overflow      -2.696 CTS  -833.9     0.000      1
 T8    nith_pol   global route, overflow      -2.775 CTS  -879.4     0.000      1       -         54.3  34,979 placed          ``t6_t10_top_floorplan``
 T9    nith_pol   global route, overflow      -           -          -          1       -         -     -                      ``t6_t10_top_floorplan``
 T10   nith_pol   detailed route, unfinished  -2.394 GRT  -813.5     -0.332     0       6,688     -     -                      ``t6_t10_top_floorplan``
+T11   nith_pol   global route, overflow      -           -          -          1141    -         -     -                      ``t6_t10_top_floorplan``
 E5    pol_part   ECO, detailed route stopped -           -          -          0       74        -     -                      ``e5_e7_partition_eco``
 E6    pol_part   ECO, stopped (no guides)    -           -          -          -       -         -     -                      ``e5_e7_partition_eco``
 E7    pol_part   ECO to GDS, sign-off        -0.200      -0.506     met        0       TM2.c     -     26,966 final           ``e5_e7_partition_eco``

@@ -8,7 +8,8 @@ T6 to T10: counter memories across the spine's ends
 ====================================================
 
 All five ran on 4 threads with the partition views of run E4, from the
-floorplan on (T9 and T10 from global route on, on T8's clock tree).
+floorplan on (T9 and T10 from global route on, on T8's clock tree). T11, a
+trial of global route alone with E7's views, is described at the end.
 
 Cause
 =====
@@ -129,4 +130,19 @@ adjustment than 0.40, which moves long routes up, is the first candidate,
 to be judged at global route. The input ports' hold buffers (989 after the
 tree) stand in the channels' seven rows with the port registers and are the
 first place to look.
+
+T11 tried that at global route only, on T8's clock tree, with the
+adjustments that served a large flat IHP block (Metal2 0.65, Metal3 0.50,
+Metal4 and Metal5 0.15). It moved wiring up, but global route kept 1,141
+overflowed tracks after 40 extra iterations and stopped (GRT-0116), so the
+adjustments were not taken:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          217153        117926           54.31%             1 /  2 / 92
+    Metal3          277544        165924           59.78%             3 /  1 / 143
+    Metal4          534798        169295           31.66%             1 /  4 / 404
+    Metal5          491629        145389           29.57%             8 /  1 / 502
+    Total          1521124        598534           39.35%            13 /  8 / 1141
 
