@@ -380,46 +380,45 @@ foreach row [$block getRows] {
     [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [lindex [$row getOrigin] 0]]
 }
 
-set ::spare_used [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
+# Occupied stretches of each row, from placed cells (or only fixed ones) and
+# the keep-outs
+proc spare_occupancy {fixed_only keepouts row_height} {
+  set table [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || ($fixed_only && ![$inst isFixed])} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend table [$box yMin] [list [$box xMin] [$box xMax]]
   }
-  set box [$inst getBBox]
-  dict lappend ::spare_used [$box yMin] [list [$box xMin] [$box xMax]]
-}
-foreach keepout $keepouts {
-  lassign [lmap value $keepout {expr {round($value * $::spare_dbu)}}] x0 y0 x1 y1
-  dict for {y pieces} $::spare_rows {
-    if {$y < $y1 && $y + round($row_height * $::spare_dbu) > $y0} {
-      dict lappend ::spare_used $y [list $x0 $x1]
+  foreach keepout $keepouts {
+    lassign [lmap value $keepout {expr {round($value * $::spare_dbu)}}] x0 y0 x1 y1
+    dict for {y pieces} $::spare_rows {
+      if {$y < $y1 && $y + round($row_height * $::spare_dbu) > $y0} {
+        dict lappend table $y [list $x0 $x1]
+      }
     }
   }
-}
-dict for {y used} $::spare_used {
-  dict set ::spare_used $y [lsort -integer -index 0 $used]
+  dict for {y used} $table {
+    dict set table $y [lsort -integer -index 0 $used]
+  }
+  return $table
 }
 
+proc spare_occupy {table y x0 x1} {
+  upvar #0 $table occupied
+  set used {}
+  if {[dict exists $occupied $y]} {
+    set used [dict get $occupied $y]
+  }
+  lappend used [list $x0 $x1]
+  dict set occupied $y [lsort -integer -index 0 $used]
+}
+
+set ::spare_used [spare_occupancy 0 $keepouts $row_height]
+
 # Sites that legalization cannot clear: fixed cells, keep-outs and spares
-set ::spare_fixed [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend ::spare_fixed [$box yMin] [list [$box xMin] [$box xMax]]
-}
-foreach keepout $keepouts {
-  lassign [lmap value $keepout {expr {round($value * $::spare_dbu)}}] x0 y0 x1 y1
-  dict for {y pieces} $::spare_rows {
-    if {$y < $y1 && $y + round($row_height * $::spare_dbu) > $y0} {
-      dict lappend ::spare_fixed $y [list $x0 $x1]
-    }
-  }
-}
-dict for {y used} $::spare_fixed {
-  dict set ::spare_fixed $y [lsort -integer -index 0 $used]
-}
+set ::spare_fixed [spare_occupancy 1 $keepouts $row_height]
 
 # Best free place in one row for a cell of the given width: cost, x, orient
 proc spare_free_place {y target width {table ::spare_used}} {
@@ -455,25 +454,32 @@ proc spare_free_place {y target width {table ::spare_used}} {
   return $best
 }
 
+# Free place nearest to a point, over rows up to the given number of cell
+# heights away: {x y orient} and its cost, or an empty place
+proc spare_nearest {target middle width height rows table} {
+  set best {}
+  set best_cost Inf
+  dict for {y pieces} $::spare_rows {
+    set rise [expr {abs($y + $height / 2 - $middle)}]
+    if {$rise > $rows * $height} {
+      continue
+    }
+    lassign [spare_free_place $y $target $width $table] cost x orient
+    if {$cost + $rise < $best_cost} {
+      set best_cost [expr {$cost + $rise}]
+      set best [list $x $y $orient]
+    }
+  }
+  return [list $best $best_cost]
+}
+
 proc spare_put {inst cx cy} {
   set width  [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set target [expr {round($cx * $::spare_dbu)}]
   set middle [expr {round($cy * $::spare_dbu)}]
-  set best {}
-  set best_cost Inf
   foreach rows {6 30 1000} {
-    dict for {y pieces} $::spare_rows {
-      set rise [expr {abs($y + $height / 2 - $middle)}]
-      if {$rise > $rows * $height} {
-        continue
-      }
-      lassign [spare_free_place $y $target $width] cost x orient
-      if {$cost + $rise < $best_cost} {
-        set best_cost [expr {$cost + $rise}]
-        set best [list $x $y $orient]
-      }
-    }
+    lassign [spare_nearest $target $middle $width $height $rows ::spare_used] best best_cost
     if {[llength $best]} {
       break
     }
@@ -488,19 +494,7 @@ proc spare_put {inst cx cy} {
   # in place while its neighbours move. Without it, the legalizer moved the
   # spares instead, and top-level groups in full rows spread over 127 um.
   if {$best_cost > $::spare_slide * $::spare_dbu && $::spare_hold} {
-    set best {}
-    set best_cost Inf
-    dict for {y pieces} $::spare_rows {
-      set rise [expr {abs($y + $height / 2 - $middle)}]
-      if {$rise > 6 * $height} {
-        continue
-      }
-      lassign [spare_free_place $y $target $width ::spare_fixed] cost x orient
-      if {$cost + $rise < $best_cost} {
-        set best_cost [expr {$cost + $rise}]
-        set best [list $x $y $orient]
-      }
-    }
+    set best [lindex [spare_nearest $target $middle $width $height 6 ::spare_fixed] 0]
     if {![llength $best]} {
       utl::error FLW 615 "No site clear of fixed cells for [$inst getName]"
     }
@@ -521,18 +515,8 @@ proc spare_put {inst cx cy} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set used {}
-  if {[dict exists $::spare_used $y]} {
-    set used [dict get $::spare_used $y]
-  }
-  lappend used [list $x [expr {$x + $width}]]
-  dict set ::spare_used $y [lsort -integer -index 0 $used]
-  set fixed {}
-  if {[dict exists $::spare_fixed $y]} {
-    set fixed [dict get $::spare_fixed $y]
-  }
-  lappend fixed [list $x [expr {$x + $width}]]
-  dict set ::spare_fixed $y [lsort -integer -index 0 $fixed]
+  spare_occupy ::spare_used $y $x [expr {$x + $width}]
+  spare_occupy ::spare_fixed $y $x [expr {$x + $width}]
 }
 
 # ----------------------------------------------------------------------------

@@ -119,7 +119,6 @@ proc signal_pin_box {inst} {
 
 set channel_low  [expr {$south + $part_height}]
 set channel_high $north
-set halo  [expr {round($::env(MACRO_HALO) * $dbu)}]
 set reach [expr {round(220 * $dbu)}]
 set clusters {}
 foreach name {u_part0 u_part1 u_part2 u_part3} {

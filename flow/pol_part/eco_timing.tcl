@@ -218,7 +218,7 @@ foreach net [$block getNets] {
   }
 }
 if {$unguided} {
-  utl::error FLW 906 "$unguided nets have no route guides after the incremental global route"
+  utl::error FLW 906 "$unguided nets without wires have no route guides after global route"
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
