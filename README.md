@@ -35,35 +35,35 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 |---|---|---|---|
 | Block throughput, strict rotation | >= 120 M/s | 120 M/s | block bench `saturation`, 8a5e9c4; sign-off of the top, 5b740d7 |
 | Full load carried (108 M/s offered) | no growing backlog | 108.11 of 108.03 M/s | same |
-| Partition latency | <= 11 cycles | 9 cycles | partition bench, E7 |
+| Partition latency | <= 11 cycles | 9 cycles | partition bench, E7, 7b60942 |
 | MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | sign-off of the top, 5b740d7 |
-| MBIST run, partition final netlist | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top synthesized netlist) | `scripts/mbist_final.sh`, E7 |
-| Partition routed setup, slow corner, sign-off | >= 0 ns | -0.200 ns, 5 endpoints, `verd_ready` to the output queue's clock-gate enable (E4: -0.420 ns) | E7 |
-| Partition routed hold, every corner, sign-off | >= 0 ns | met (0.063 ns) | E7 |
-| Partition capacitance and slew, sign-off | no violation | none (35 and 10 in E1) | E7 |
-| Partition antenna, sign-off | ratio <= 200 | passes (E4: 2 nets at 238.3 and 247.5) | E7 |
-| Partition detailed route | 0 violations | 0 | E7 |
-| Partition DRC | clean | only TM2.c (no TopMetal2 in a partition, pending) | E7 |
-| Partition Activ / Metal1-5 density | >= 35% | 35.63% Activ with fill; every Mn.j and MnFil.h rule passes | E7 |
-| Partition utilization, final | 52% +/- 3 | 53.3% as the plan defines it | `make check-floorplan` on the final layout, E7 |
-| Partition spare groups | >= 1.5%, reach <= 120 um | 2.51% in 70 groups, 116.6 um | `scripts/check_decap_spares.py`, E7 |
+| MBIST run, partition final netlist | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top synthesized netlist) | `scripts/mbist_final.sh`, E7, 7b60942 |
+| Partition routed setup, slow corner, sign-off | >= 0 ns | -0.200 ns, 5 endpoints, `verd_ready` to the output queue's clock-gate enable (E4: -0.420 ns) | E7, 7b60942 |
+| Partition routed hold, every corner, sign-off | >= 0 ns | met (0.063 ns) | E7, 7b60942 |
+| Partition capacitance and slew, sign-off | no violation | none (35 and 10 in E1) | E7, 7b60942 |
+| Partition antenna, sign-off | ratio <= 200 | passes (E4: 2 nets at 238.3 and 247.5) | E7, 7b60942 |
+| Partition detailed route | 0 violations | 0 | E7, 7b60942 |
+| Partition DRC | clean | only TM2.c (no TopMetal2 in a partition, pending) | E7, 7b60942 |
+| Partition Activ / Metal1-5 density | >= 35% | 35.63% Activ with fill; every Mn.j and MnFil.h rule passes | E7, 7b60942 |
+| Partition utilization, final | 52% +/- 3 | 53.3% as the plan defines it | `make check-floorplan` on the final layout, E7, 7b60942 |
+| Partition spare groups | >= 1.5%, reach <= 120 um | 2.51% in 70 groups, 116.6 um | `scripts/check_decap_spares.py`, E7, 7b60942 |
 | Partition decap | >= 4% | 4.83% | same |
-| Partition IR and strap current | within the shares | 0.101% at 1.25 x full load against 0.75%, worst strap 0.19 of its limit | `scripts/check_ir_em.py`, E7 |
-| Scan shift, 20 chains | every chain end to end | SCAN PASS (partition E7, top placed T8) | `make check-scan`, E7 and T8 |
+| Partition IR and strap current | within the shares | 0.101% at 1.25 x full load against 0.75%, worst strap 0.19 of its limit | `scripts/check_ir_em.py`, E7, 7b60942 |
+| Scan shift, 20 chains | every chain end to end | SCAN PASS (partition E7, top placed T8) | `make check-scan`, E7 and T8 (7b60942 and 27fde2c) |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
-| Top after clock tree | >= 0 ns | -2.775 ns (T5: -5.085 ns) | T8 |
-| Top at global route | >= 0 ns | setup -2.394 ns, hold -0.332 ns | T10 |
-| Top global route overflow | 0 | 0 (T5: 224,094) | T10 |
+| Top after clock tree | >= 0 ns | -2.775 ns (T5: -5.085 ns) | T8, 27fde2c |
+| Top at global route | >= 0 ns | setup -2.394 ns, hold -0.332 ns | T10, 27fde2c |
+| Top global route overflow | 0 | 0 (T5: 224,094) | T10, 27fde2c |
 | Channel between partitions | <= 40 um | 39.84 um | T5 |
-| Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 26,966 final | E7 |
+| Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 26,966 final | E7, 7b60942 |
 | Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 38,732 after the clock tree | T5 |
-| Partition mutants | 85% / 70% | passed | E7 |
-| Partition coverage | 90% lines and branches | passed | E7 |
+| Partition mutants | 85% / 70% | passed | E7, 7b60942 |
+| Partition coverage | 90% lines and branches | passed | E7, 7b60942 |
 | Block mutants | 85% / 70% | 25 of 30 (83.3%) / 16 of 20 | sign-off of the top, 5b740d7 |
 | Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
-| Idle power | <= 15% of full load | 13.51% (partition final netlist x 4, top synthesized, no SPEF; passes) | `scripts/idle_power.sh`, E7 |
-| Top layout checks | see specification | not run: no routed top | T10 |
+| Idle power | <= 15% of full load | 13.51% (partition final netlist x 4, top synthesized, no SPEF; passes) | `scripts/idle_power.sh`, E7, 7b60942 |
+| Top layout checks | see specification | not run: no routed top | T10, 27fde2c |
 
 ## Status
 
