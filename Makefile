@@ -193,7 +193,7 @@ picture:   doc/images/pol_part_layout.png
 # ----------------------------------------------------------------------------
 # Top synthesis
 # ----------------------------------------------------------------------------
-$(STAMPS)/top_synth.sha256: designs/nith_pol.json $(call rtl_of,nith_pol) flow/nith_pol/config.mk \
+$(STAMPS)/top_synth.sha256: designs/nith_pol.json $(call rtl_of,nith_pol) $(STAMPS)/top_synth.settings \
 	$(TOP_SDC) flow/common/synth.tcl
 $(TOP)/1_2_yosys.v: $(STAMPS)/top_synth.sha256
 	$(call orfs,nith_pol) do-yosys-canonicalize do-yosys

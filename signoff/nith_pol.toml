@@ -63,20 +63,20 @@ lib  = { slow = "$views/pol_part_slow.lib", typical = "$views/pol_part_typ.lib",
 # the floorplan database and fails where they differ.
 [power]
 sources.VDD = [
-  ["TopMetal2", 1634.28, 41.78],
-  ["TopMetal2", 1884.28, 41.78],
-  ["TopMetal2", 2184.28, 41.78],
-  ["TopMetal2", 1634.28, 1991.78],
-  ["TopMetal2", 1884.28, 1991.78],
-  ["TopMetal2", 2184.28, 1991.78],
+  ["TopMetal2", 1634.28, 41.72],
+  ["TopMetal2", 1884.28, 41.72],
+  ["TopMetal2", 2184.28, 41.72],
+  ["TopMetal2", 1634.28, 1991.72],
+  ["TopMetal2", 1884.28, 1991.72],
+  ["TopMetal2", 2184.28, 1991.72],
 ]
 sources.VSS = [
-  ["TopMetal2", 1609.28, 66.78],
-  ["TopMetal2", 1909.28, 66.78],
-  ["TopMetal2", 2209.28, 66.78],
-  ["TopMetal2", 1609.28, 1966.78],
-  ["TopMetal2", 1909.28, 1966.78],
-  ["TopMetal2", 2209.28, 1966.78],
+  ["TopMetal2", 1609.28, 66.72],
+  ["TopMetal2", 1909.28, 66.72],
+  ["TopMetal2", 2209.28, 66.72],
+  ["TopMetal2", 1609.28, 1966.72],
+  ["TopMetal2", 1909.28, 1966.72],
+  ["TopMetal2", 2209.28, 1966.72],
 ]
 
 # ----------------------------------------------------------------------------

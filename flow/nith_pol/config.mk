@@ -77,7 +77,7 @@ export CORNERS = slow fast
 # ----------------------------------------------------------------------------
 # Run control
 # ----------------------------------------------------------------------------
-export NUM_CORES           = 4
+export NUM_CORES           = 8
 export OR_SEED             = 42
 export SKIP_REPORT_METRICS = 0
 
@@ -106,6 +106,10 @@ export DONT_USE_CELLS = sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 \
 # so no DIE_AREA is given here.
 export PRE_FLOORPLAN_TCL  = $(TOP_DIR)/outline.tcl
 export EDGE_MARGIN_UM     = 10.08
+
+# The outline leaves this much between the partition rows. Each row then
+# moves into it, to the first Metal3 track that its pins land on
+# (geometry.tcl), which leaves 39.48 um.
 export CHANNEL_UM         = 39.84
 
 # Scan-mapped logic over the spine's free rows. The tree, repair, decap and
@@ -115,6 +119,13 @@ export SPINE_UTILIZATION  = 0.50
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_setup.tcl
 export IO_CONSTRAINTS     = $(TOP_DIR)/pins.tcl
+
+# Routing tracks on the cell grid, as in the partition. With the platform's
+# tracks (0.42 um across on the upright layers, 0.48 um up on the others)
+# the standard cells' pins sit off track, and detailed routing of run T10
+# still had 6,688 violations after five iterations, most of them Metal2
+# shorts and spacing.
+export MAKE_TRACKS        = $(PART_DIR)/tracks.tcl
 
 # The 112 west pins share the 39.84 um channel mouth, which takes two
 # horizontal layers

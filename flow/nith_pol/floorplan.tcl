@@ -34,8 +34,10 @@ proc place_fixed {inst orient x y} {
 # the spine and the channel.
 #
 # Rows snap the core to the site grid, so the partitions are placed from the
-# die edge. The margin and the partition size are multiples of the Metal3
-# track pitch, which keeps every copy's pins on the top's tracks.
+# die edge. The margin and the partition width are multiples of the site
+# width, the pitch of the upright layers' tracks. Up the die, each copy
+# stands where its Metal3 pins land on the top's tracks (geometry.tcl).
+source [file join [file dirname [info script]] geometry.tcl]
 set partition [[ord::get_db] findMaster pol_part]
 set part_width  [$partition getWidth]
 set part_height [$partition getHeight]
@@ -44,13 +46,20 @@ set margin [expr {round($::env(EDGE_MARGIN_UM) * $dbu)}]
 
 set west  [expr {[$die xMin] + $margin}]
 set east  [expr {[$die xMax] - $margin - $part_width}]
-set south [expr {[$die yMin] + $margin}]
-set north [expr {[$die yMax] - $margin - $part_height}]
+lassign [partition_rows] south north
 
 place_fixed [find_instance u_part0 pol_part] R0   $west $north
 place_fixed [find_instance u_part1 pol_part] MY   $east $north
 place_fixed [find_instance u_part2 pol_part] MX   $west $south
 place_fixed [find_instance u_part3 pol_part] R180 $east $south
+
+# Run T10 had the platform's tracks and copies on the margin's line: 1,020
+# of the 1,164 partition pins on Metal3 lay off the top's tracks, 0.42 um
+# apart between tracks 0.48 um apart.
+set off_track [partition_pins_off_track]
+if {$off_track > 0} {
+  utl::error FLW 642 "$off_track partition pins on Metal3 lie off the top's tracks"
+}
 
 set channel [expr {$north - ($south + $part_height)}]
 if {$channel > round(40 * $dbu)} {

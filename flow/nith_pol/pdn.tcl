@@ -37,8 +37,9 @@ set strap_pitch 50.0
 set core_left   [um [$core xMin]]
 set core_bottom [um [$core yMin]]
 set die [$block getDieArea]
-set channel_centre [expr {[um [$die yMin]] + $::env(EDGE_MARGIN_UM) + [um [$partition getHeight]] \
-                          + $::env(CHANNEL_UM) / 2}]
+source [file join [file dirname [info script]] geometry.tcl]
+lassign [partition_rows] south north
+set channel_centre [expr {([um $south] + [um [$partition getHeight]] + [um $north]) / 2}]
 set top_offset [expr {fmod($channel_centre - $strap_pitch / 4 - $core_bottom, $strap_pitch)}]
 
 # TopMetal1 runs north-south in the spine. It alone carries the tap current

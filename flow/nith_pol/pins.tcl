@@ -12,8 +12,11 @@ set margin $::env(EDGE_MARGIN_UM)
 set part_width  [expr {double([$partition getWidth]) / $dbu}]
 set part_height [expr {double([$partition getHeight]) / $dbu}]
 
-set channel_low  [expr {double([$die yMin]) / $dbu + $margin + $part_height}]
-set channel_high [expr {$channel_low + $::env(CHANNEL_UM)}]
+# The channel between the partition rows (geometry.tcl)
+source [file join [file dirname [info script]] geometry.tcl]
+lassign [partition_rows] south north
+set channel_low  [expr {double($south) / $dbu + $part_height}]
+set channel_high [expr {double($north) / $dbu}]
 set spine_left   [expr {double([$die xMin]) / $dbu + $margin + $part_width}]
 set spine_right  [expr {double([$die xMax]) / $dbu - $margin - $part_width}]
 

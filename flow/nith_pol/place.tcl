@@ -10,9 +10,10 @@ set partition [[ord::get_db] findMaster pol_part]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 # Rows in the channel, clear of the partitions' halos
-set south_top    [expr {[[$block getDieArea] yMin] + round($::env(EDGE_MARGIN_UM) * $dbu) + [$partition getHeight]}]
-set channel_low  [expr {$south_top + $halo}]
-set channel_high [expr {$south_top + round($::env(CHANNEL_UM) * $dbu) - $halo}]
+source [file join [file dirname [info script]] geometry.tcl]
+lassign [partition_rows] south north
+set channel_low  [expr {$south + [$partition getHeight] + $halo}]
+set channel_high [expr {$north - $halo}]
 set channel_rows [expr {double($channel_high - $channel_low) / $dbu}]
 
 # ----------------------------------------------------------------------------

@@ -90,7 +90,7 @@ views: $(VIEW_FILES) $(TREE_VIEW_FILES)
 # placement and views
 TOP_BLACKBOX := build/nith_pol/results/$(PLATFORM)/nith_pol/blackbox
 
-$(STAMPS)/top_blackbox.sha256: designs/nith_pol.json $(call rtl_of,nith_pol) $(TOP_CONFIG) \
+$(STAMPS)/top_blackbox.sha256: designs/nith_pol.json $(call rtl_of,nith_pol) $(STAMPS)/top_synth.settings \
 	$(TOP_SDC) flow/nith_pol/flow.sdc flow/common/synth.tcl
 $(TOP_BLACKBOX)/1_2_yosys.v: $(STAMPS)/top_blackbox.sha256
 	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -115,7 +115,7 @@ $(TOP)/1_synth.odb $(TOP)/1_synth.sdc &: $(TOP)/1_2_yosys.v
 $(STAMPS)/top_floorplan.sha256: $(TOP)/1_synth.odb $(TOP)/1_synth.sdc $(STAMPS)/top_floorplan.settings \
 	$(VIEWS)/pol_part.lef flow/nith_pol/outline.tcl flow/common/scan_setup.tcl \
 	flow/nith_pol/pins.tcl flow/nith_pol/floorplan.tcl flow/nith_pol/pdn.tcl \
-	flow/nith_pol/taps.tcl
+	flow/nith_pol/taps.tcl flow/pol_part/tracks.tcl flow/nith_pol/geometry.tcl
 $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.sdc &: $(STAMPS)/top_floorplan.sha256
 	$(call orfs,nith_pol) do-floorplan
 
@@ -133,7 +133,7 @@ top-sources: $(TOP_REPORTS)/power_sources.toml
 # ----------------------------------------------------------------------------
 $(STAMPS)/top_gp.sha256: $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.sdc $(STAMPS)/top_place.settings \
 	flow/nith_pol/place.tcl flow/nith_pol/global_place.tcl flow/nith_pol/release.tcl \
-	flow/nith_pol/stitch.tcl
+	flow/nith_pol/stitch.tcl flow/nith_pol/geometry.tcl
 $(TOP)/3_3_place_gp.odb: $(STAMPS)/top_gp.sha256
 	$(call orfs,nith_pol) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
