@@ -26,6 +26,10 @@ module nith_pol_tb;
   // Two synchronizer edges, the 520-cycle sweep and the port registers
   localparam int READY_AFTER_RESET = 530;
 
+  // The zero sweep writes 512 words into a macro at one a cycle, so no port
+  // may be ready in the first 512 edges after the internal reset ends
+  localparam int SWEEP_WORDS = 512;
+
   // An aborted run tests no further macro, so only the drain, the idle
   // cycles around the enable change and the zero sweep delay the ports
   localparam int ABORT_EXIT_MAX = 1000;
@@ -234,6 +238,7 @@ module nith_pol_tb;
   longint      first_ready_cycle;
   longint      first_accept_cycle;
   longint      release_cycle;
+  longint      sweep_floor_cycle;
 
   // ==========================================================================
   // Reporting
@@ -489,16 +494,21 @@ module nith_pol_tb;
         fail($sformatf("port not low in reset: desc_ready %b cfg_in_ready %b verd_valid %b cfg_out_valid %b",
                        desc_ready, cfg_in_ready, verd_valid, cfg_out_valid));
       if (!in_reset) reset_reference();
-      in_reset      = 1'b1;
-      high_edges    = 0;
-      timer_running = 1'b0;
-      desc_fire     = 1'b0;
-      cfg_fire      = 1'b0;
+      in_reset          = 1'b1;
+      high_edges        = 0;
+      timer_running     = 1'b0;
+      sweep_floor_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      desc_fire         = 1'b0;
+      cfg_fire          = 1'b0;
     end else begin
       in_reset = 1'b0;
 
       if (!timer_running && (desc_fire || cfg_fire || verd_valid === 1'b1 || cfg_out_valid === 1'b1))
         fail("port active before the internal reset ended");
+      if (cycle < sweep_floor_cycle && (desc_ready === 1'b1 || cfg_in_ready === 1'b1))
+        fail(timer_running ? $sformatf("port ready %0d cycles after the internal reset ended, inside the %0d-word zero sweep",
+                                       cycle - (sweep_floor_cycle - SWEEP_WORDS), SWEEP_WORDS)
+                           : "port ready before the internal reset ended");
 
       // Held outputs
       if (verd_waiting && (verd_valid !== 1'b1 || verd_data !== verd_held))
@@ -536,10 +546,11 @@ module nith_pol_tb;
       if (!timer_running) begin
         high_edges++;
         if (high_edges == 2) begin
-          timer_running = 1'b1;
-          tick_abs      = 0;
-          prescaler     = 16'd0;
-          divider       = DIVIDER_RESET;
+          timer_running     = 1'b1;
+          tick_abs          = 0;
+          prescaler         = 16'd0;
+          divider           = DIVIDER_RESET;
+          sweep_floor_cycle = cycle + SWEEP_WORDS;
         end
       end
 
@@ -1566,6 +1577,7 @@ module nith_pol_tb;
     first_ready_cycle = -1;
     first_accept_cycle = -1;
     release_cycle     = 0;
+    sweep_floor_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     foreach (level_count[i]) level_count[i] = 0;
     for (int k = 0; k < 4; k++) model[k] = new();
     model_zero(0);
