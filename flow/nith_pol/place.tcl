@@ -94,5 +94,17 @@ set group [odb::dbGroup_create $region spine]
 foreach inst $members {
   $group addInst $inst
 }
+
+# The counter memories join the group as well. Global placement counts only
+# a group's own fixed cells as obstacles inside its region: without them it
+# put 1,063 cells over the memories, most of the merge's order queue over
+# the south one, and the legalizer then packed them against that memory's
+# pin edge at up to 1,010 pins in a 50 um square, where detailed route kept
+# its violations (runs T10 and T13).
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "pol_part"} {
+    $group addInst $inst
+  }
+}
 utl::info FLW 644 [format "spine        %4d cells, region x %.2f to %.2f" [llength $members] \
   [expr {double($spine_left + $halo) / $dbu}] [expr {double($spine_right - $halo) / $dbu}]]
