@@ -291,5 +291,44 @@ check-layout: signoff-pol_part
 	$(PYTHON) scripts/check_ir_em.py build/signoff/pol_part/ir --report build/signoff/pol_part/report.json \
 	  --layout $(PART_ECO)/6_final.odb --level partition
 
-# Not signed off until every step passes; the top's sign-off follows its routing
-signoff: signoff-pol_part check-fourstate check-fourstate-gate check-mbist check-scan check-layout
+# ----------------------------------------------------------------------------
+# Sign-off and own checks of the routed top
+# ----------------------------------------------------------------------------
+.PHONY: signoff-nith_pol check-layout-top check-flat-timing check-final-netlists
+TOP_SIGNOFF  := build/signoff/nith_pol
+PART_SIGNOFF := build/signoff/pol_part
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+# Every check of the routed top, which reads the partition's final layout
+# too. It holds eight threads.
+signoff-nith_pol: $(TOP)/6_final.gds $(PART_ECO)/6_final.gds
+	signoff run signoff/nith_pol.toml -j 8 --out $(TOP_SIGNOFF)
+
+# TM2.bR on the top's GDS, which holds every TopMetal2 shape (the
+# partition has none); the top's decap, spare groups (the partitions' points
+# are served by their own), IR and strap current
+check-layout-top: signoff-nith_pol
+	$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(TOP)/6_final.gds
+	$(PYTHON) scripts/check_decap_spares.py $(TOP)/6_final.odb --own-spares pol_part
+	$(PYTHON) scripts/check_ir_em.py $(TOP_SIGNOFF)/ir --report $(TOP_SIGNOFF)/report.json \
+	  --layout $(TOP)/6_final.odb --level top
+
+# Flat timing of both final netlists. Each corner reads the parasitics that
+# sign-off extracted at it, for the top and for one partition copy.
+spef_of = $(firstword $(wildcard $(1)/parasitics/$(2)_*.spef) $(1)/parasitics/$(2)_missing.spef)
+check-flat-timing: signoff-nith_pol signoff-pol_part
+	scripts/flat_timing.sh -t $(TOP)/6_final.v -p $(PART_ECO)/6_final.v -c slow \
+	  -s $(call spef_of,$(TOP_SIGNOFF),slow) -q $(call spef_of,$(PART_SIGNOFF),slow) -o build/h_sta/flat_slow
+	scripts/flat_timing.sh -t $(TOP)/6_final.v -p $(PART_ECO)/6_final.v -c fast \
+	  -s $(call spef_of,$(TOP_SIGNOFF),fast) -q $(call spef_of,$(PART_SIGNOFF),fast) -o build/h_sta/flat_fast
+
+# MBIST and idle power on both final netlists, idle power with the typical
+# parasitics
+check-final-netlists: signoff-nith_pol signoff-pol_part
+	scripts/mbist_final.sh -t $(TOP)/6_final.v -p $(PART_ECO)/6_final.v
+	scripts/idle_power.sh -t $(TOP)/6_final.v -p $(PART_ECO)/6_final.v \
+	  -s $(call spef_of,$(TOP_SIGNOFF),typ) -q $(call spef_of,$(PART_SIGNOFF),typ)
+
+# Not signed off until every step passes
+signoff: signoff-pol_part signoff-nith_pol check-fourstate check-fourstate-gate check-mbist \
+	check-scan check-layout check-layout-top check-flat-timing check-final-netlists

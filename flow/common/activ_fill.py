@@ -20,8 +20,13 @@
 # pitch, then of 1.2 um at 2.2 um in what is left. The fill cells take names of their own, so that a level
 # that merges this GDS finds no clash.
 #
+# With -rd skip=macros the macros' own shapes are not read, which a top
+# with hardened partitions needs: flattening the four partitions and their
+# SRAMs had not ended after 25 minutes. Every macro then keeps 1.5 um, the
+# largest of the distances above, whatever lies inside it.
+#
 # usage: klayout -b -r activ_fill.py -rd gds=IN.gds -rd out=OUT.gds
-#                [-rd prefix=NAME] [-rd macros=CELL,CELL,...]
+#                [-rd prefix=NAME] [-rd macros=CELL,CELL,...] [-rd skip=macros]
 import sys
 
 import pya
@@ -30,6 +35,7 @@ gds_in = globals().get("gds")
 gds_out = globals().get("out")
 prefix = globals().get("prefix", "activ_fill")
 macro_names = [m for m in globals().get("macros", "").split(",") if m]
+skip_macros = globals().get("skip", "") == "macros"
 if not gds_in or not gds_out:
     print("FAIL  activ_fill.py needs -rd gds=... -rd out=...")
     sys.exit(1)
@@ -48,7 +54,10 @@ def region(layer, datatype):
     index = layout.find_layer(layer, datatype)
     if index is None:
         return pya.Region()
-    result = pya.Region(top.begin_shapes_rec(index))
+    shapes = top.begin_shapes_rec(index)
+    if skip_macros:
+        shapes.unselect_cells([layout.cell(name).cell_index() for name in macro_names if layout.cell(name)])
+    result = pya.Region(shapes)
     result.merge()
     return result
 
@@ -80,7 +89,7 @@ for instance in top.each_inst():
     name = layout.cell(instance.cell_index).name
     if name in macro_names:
         macros.insert(instance.bbox())
-blocked += macros.sized(um(1.0))
+blocked += macros.sized(um(1.5 if skip_macros else 1.0))
 
 allowed = outline - blocked
 print("allowed area %.0f um2" % (allowed.area() * dbu * dbu))
@@ -104,7 +113,12 @@ for size, pitch in ((3.4, 5.0), (1.6, 2.6), (1.2, 2.2)):
 fill_area = region(1, 22).area() * dbu * dbu
 activ_area = (activ + region(1, 22)).area() * dbu * dbu
 die_area = top.bbox().area() * dbu * dbu
-print("activ fill %.0f um2, Activ with fill %.2f%% of %.0f um2" % (fill_area, 100.0 * activ_area / die_area, die_area))
+if skip_macros:
+    die_area -= macros.area() * dbu * dbu
+    print("activ fill %.0f um2, Activ with fill %.2f%% of the %.0f um2 outside the macros"
+          % (fill_area, 100.0 * activ_area / die_area, die_area))
+else:
+    print("activ fill %.0f um2, Activ with fill %.2f%% of %.0f um2" % (fill_area, 100.0 * activ_area / die_area, die_area))
 if placed == 0:
     print("FAIL  no Activ fill placed")
     sys.exit(1)

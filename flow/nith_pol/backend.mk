@@ -8,7 +8,7 @@
 # the partition's own tree propagated.
 top_orfs = $(call orfs,nith_pol) PART_VIEW_DIR=$(abspath $(TREE_VIEWS))
 
-.PHONY: top-cts top-grt top-route top-gds
+.PHONY: top-cts top-grt top-route top-gds top-final-picture
 
 $(STAMPS)/top_cts.sha256: $(TOP)/3_place.odb $(TOP)/3_place.sdc $(STAMPS)/top_cts.settings \
 	flow/nith_pol/cts.tcl flow/common/pre_cts.tcl flow/common/macro_clocks.tcl \
@@ -27,14 +27,33 @@ $(STAMPS)/top_route.sha256: $(TOP)/5_1_grt.odb $(STAMPS)/top_route.settings flow
 $(TOP)/5_route.odb: $(STAMPS)/top_route.sha256
 	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The partition's GDS is merged into the top's, so its content counts
+# The partition's GDS is merged into the top's, so its content counts. The
+# flow's fill draws metal only, so flow/common/activ_fill.py draws the
+# spine's and channels' Activ fill into the streamed GDS, clear of the
+# partitions and the counter memories, which hold their own. Read with the
+# macros' shapes, the top took 42 GB and was stopped by the kernel.
+TOP_MACROS := pol_part,RM_IHPSG13_2P_512x32_c2_bm_bist
+
 $(STAMPS)/top_final.sha256: $(TOP)/5_route.odb $(STAMPS)/top_final.settings \
-	flow/nith_pol/final_report.tcl flow/pol_part/report.tcl $(PART_ECO)/6_final.gds
+	flow/nith_pol/final_report.tcl flow/nith_pol/fill.tcl flow/pol_part/report.tcl \
+	flow/common/activ_fill.py $(PART_ECO)/6_final.gds
 $(TOP)/6_final.gds: $(STAMPS)/top_final.sha256
 	$(top_orfs) do-final do-gds
 	grep -q '^setup_wns_slow_ns' $(TOP_REPORTS)/6_final_summary.rpt
+	klayout -b -r flow/common/activ_fill.py -rd gds=$@ -rd out=$(@D)/6_final_activ.gds \
+	  -rd prefix=nith_pol_activ_fill -rd macros=$(TOP_MACROS) -rd skip=macros > $(TOP_REPORTS)/activ_fill.log
+	mv $(@D)/6_final_activ.gds $@
+
+$(TOP)/6_final.odb: $(TOP)/6_final.gds
+	test -f $@
+
+# Picture of the final layout, as for the partition
+doc/images/nith_pol_final.png: $(TOP)/6_final.gds flow/common/layout_picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/common/layout_picture.py -rd gds=$< -rd png=$@ -rd width=900
 
 top-cts:   $(TOP)/4_cts.odb
 top-grt:   $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-gds:   $(TOP)/6_final.gds
+top-final-picture: doc/images/nith_pol_final.png

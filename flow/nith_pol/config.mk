@@ -220,4 +220,5 @@ export FILL_CELLS              = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g
 # Finishing
 # ----------------------------------------------------------------------------
 export USE_FILL              = 1
+export PRE_DENSITY_FILL_TCL  = $(TOP_DIR)/fill.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
