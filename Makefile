@@ -313,13 +313,24 @@ check-layout-top: signoff-nith_pol
 	$(PYTHON) scripts/check_ir_em.py $(TOP_SIGNOFF)/ir --report $(TOP_SIGNOFF)/report.json \
 	  --layout $(TOP)/6_final.odb --level top
 
-# Flat timing of both final netlists. Each corner reads the parasitics that
-# sign-off extracted at it, for the top and for one partition copy.
+# Flat timing of both final netlists, written again with their antenna
+# diodes, whose pins the extraction names. Each corner reads the parasitics
+# that sign-off extracted at it, for the top and for one partition copy.
+FLAT_NETLISTS := build/h_sta/netlists
 spef_of = $(firstword $(wildcard $(1)/parasitics/$(2)_*.spef) $(1)/parasitics/$(2)_missing.spef)
-check-flat-timing: signoff-nith_pol signoff-pol_part
-	scripts/flat_timing.sh -t $(TOP)/6_final.v -p $(PART_ECO)/6_final.v -c slow \
+
+$(FLAT_NETLISTS)/top_6_final.v: $(TOP)/6_final.odb scripts/timing_netlist.tcl
+	@mkdir -p $(@D)
+	TIMING_ODB=$< TIMING_NETLIST=$@ openroad -no_splash -exit scripts/timing_netlist.tcl
+
+$(FLAT_NETLISTS)/part_6_final.v: $(PART_ECO)/6_final.odb scripts/timing_netlist.tcl
+	@mkdir -p $(@D)
+	TIMING_ODB=$< TIMING_NETLIST=$@ openroad -no_splash -exit scripts/timing_netlist.tcl
+
+check-flat-timing: signoff-nith_pol signoff-pol_part $(FLAT_NETLISTS)/top_6_final.v $(FLAT_NETLISTS)/part_6_final.v
+	scripts/flat_timing.sh -t $(FLAT_NETLISTS)/top_6_final.v -p $(FLAT_NETLISTS)/part_6_final.v -c slow \
 	  -s $(call spef_of,$(TOP_SIGNOFF),slow) -q $(call spef_of,$(PART_SIGNOFF),slow) -o build/h_sta/flat_slow
-	scripts/flat_timing.sh -t $(TOP)/6_final.v -p $(PART_ECO)/6_final.v -c fast \
+	scripts/flat_timing.sh -t $(FLAT_NETLISTS)/top_6_final.v -p $(FLAT_NETLISTS)/part_6_final.v -c fast \
 	  -s $(call spef_of,$(TOP_SIGNOFF),fast) -q $(call spef_of,$(PART_SIGNOFF),fast) -o build/h_sta/flat_fast
 
 # MBIST and idle power on both final netlists, idle power with the typical

@@ -89,6 +89,15 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement, and the RTL ties scan_out low until then"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]",
+          "cfg_in_data[26]", "cfg_in_data[27]"]
+reason = "the descriptor's unused field and two bits that neither a request header nor a data word names, both ignored by the interface datasheet (sections 2.1 and 3.1)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 # Scan mode passes rst_n around the synchronizer so that shift never resets
@@ -125,9 +134,12 @@ scheme = "synchroniser"
 from   = ["u_mbist.u_ctrl.busy", "u_mbist.u_ctrl.done", "u_mbist.u_ctrl.drain_wait", "u_mbist.u_ctrl.pass"]
 reason = "MBIST status levels, each read in the tck domain after its own synchronizer"
 
+# The counter memories' status comes from their collars' result registers,
+# which the final netlist names in place of the port
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_part*.bist_status", "u_counter_mem.bist_status"]
+from     = ["u_part*.bist_status", "u_counter_mem.u_mem*_collar.fail", "u_counter_mem.u_mem*_collar.kind",
+            "u_counter_mem.u_mem*_collar.location"]
 to       = ["u_mbist.u_tap.dr"]
 gated_by = ["u_mbist.u_done_sync.stage2"]
 reason   = "macro results are held while done is high and are masked by the synchronized done at Capture-DR"

@@ -13,19 +13,23 @@ The picture is the partition's final layout after the ECO of run E7 (GDS),
 with the four table macros stacked against the west edge and the logic bands
 between them.
 
-![Placed top](doc/images/nith_pol_layout.png)
+![Routed top](doc/images/nith_pol_final.png)
 
-The top as placed in run T8: the four partitions (grey) beside the spine,
-the counter memories across its ends, and the spine's logic by module.
+The top's final layout from run T14 (GDS): the four partitions beside the
+spine, the counter memories across the spine's ends, and the TopMetal1 and
+TopMetal2 grid over the whole block.
 
-**The design is not signed off.** The partition is routed to GDS with fill,
-and its sign-off is OPEN with 27 checks passed and two open (setup slack and
-the TopMetal2 density that a partition cannot meet, run E7). The top's global route
-converges since the counter memories were laid across the spine's ends (run
-T10: no overflow, where T5 left 224,094 overflowed tracks), but its detailed
-route did not finish in this pass (6,688 violations after five
-iterations on 4 threads), so the top has no GDS and its sign-off checks that
-read a layout cannot run. Its timing is not closed.
+**The design is not signed off.** Both levels are routed to GDS with fill.
+The partition's sign-off is OPEN with 27 checks passed and two open (setup
+slack and the TopMetal2 density that a partition cannot meet, run E7). The
+top routed with no violation in run T14, once its tracks followed the cell
+grid, the partition copies stood on its Metal3 tracks and global placement
+kept the logic off the counter memories. Its sign-off (T14) fails on
+timing (setup -1.689 ns, hold -0.285 ns), on the fanout of two hold buffers
+and seven unbuffered scan ports, and on two configuration gaps that were
+mended after the run (unread inputs that the interface datasheet ignores,
+and the counter memories' MBIST status crossing under its final-netlist
+names). The top has had no timing ECO yet.
 
 ## Targets
 
@@ -37,7 +41,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Full load carried (108 M/s offered) | no growing backlog | 108.11 of 108.03 M/s | same |
 | Partition latency | <= 11 cycles | 9 cycles | partition bench, E7, 7b60942 |
 | MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | sign-off of the top, 5b740d7 |
-| MBIST run, partition final netlist | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top synthesized netlist) | `scripts/mbist_final.sh`, E7, 7b60942 |
+| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh`, T14, 4359684 |
 | Partition routed setup, slow corner, sign-off | >= 0 ns | -0.200 ns, 5 endpoints, `verd_ready` to the output queue's clock-gate enable (E4: -0.420 ns) | E7, 7b60942 |
 | Partition routed hold, every corner, sign-off | >= 0 ns | met (0.063 ns) | E7, 7b60942 |
 | Partition capacitance and slew, sign-off | no violation | none (35 and 10 in E1) | E7, 7b60942 |
@@ -52,18 +56,24 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Scan shift, 20 chains | every chain end to end | SCAN PASS (partition E7, top placed T8) | `make check-scan`, E7 and T8 (7b60942 and 27fde2c) |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
-| Top after clock tree | >= 0 ns | -2.775 ns (T5: -5.085 ns) | T8, 27fde2c |
-| Top at global route | >= 0 ns | setup -2.394 ns, hold -0.332 ns | T10, 27fde2c |
-| Top global route overflow | 0 | 0 (T5: 224,094) | T10, 27fde2c |
-| Channel between partitions | <= 40 um | 39.84 um | T5 |
+| Top after clock tree | >= 0 ns | -2.845 ns (T5: -5.085 ns) | T14, 4359684 |
+| Top at global route | >= 0 ns | setup -2.520 ns, hold -0.242 ns | T14, 4359684 |
+| Top global route overflow | 0 | 0 (T5: 224,094) | T14, 4359684 |
+| Top detailed route | 0 violations | 0, in 8 iterations (T10 on the platform's tracks: 6,688 after 5) | T14, 4359684 |
+| Top routed setup, slow corner, sign-off | >= 0 ns | -1.689 ns, 666 endpoints, worst `u_west_port` into a distributor queue | T14, 4359684 |
+| Top routed hold, every corner, sign-off | >= 0 ns | -0.285 ns slow, -0.158 ns fast (19 and 27 endpoints) | T14, 4359684 |
+| Flat timing, both final netlists | >= 0 ns | setup -1.887 ns slow, hold -0.355 ns slow and -0.205 ns fast | `scripts/flat_timing.sh`, T14, 4359684 |
+| Top decap | >= 4% | 5.00% | `scripts/check_decap_spares.py`, T14, 4359684 |
+| Top spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | 2.11% in 122 groups, reach 119.9 um; 10 groups over 50 um (up to 119.5 um) | same |
+| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py`, T14, 4359684 |
+| Channel between partitions | <= 40 um | 39.48 um | T14, 4359684 |
 | Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 26,966 final | E7, 7b60942 |
-| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 38,732 after the clock tree | T5 |
+| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 40,491 final | T14, 4359684 |
 | Partition mutants | 85% / 70% | passed | E7, 7b60942 |
 | Partition coverage | 90% lines and branches | passed | E7, 7b60942 |
 | Block mutants | 85% / 70% | 25 of 30 (83.3%) / 16 of 20 | sign-off of the top, 5b740d7 |
 | Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
 | Idle power | <= 15% of full load | 13.51% (partition final netlist x 4, top synthesized, no SPEF; passes) | `scripts/idle_power.sh`, E7, 7b60942 |
-| Top layout checks | see specification | not run: no routed top | T10, 27fde2c |
 
 ## Status
 
@@ -72,8 +82,7 @@ model; the RTL of both levels, frozen (below); both benches; the four-state
 check; the MBIST fault test; scan chains of both levels with the shift
 simulation passing on all 20; the partition from RTL to GDS with an ECO stage
 that keeps the routing of the nets it leaves alone, and density and Activ
-fill; the top's floorplan, placement with spare groups, clock tree and
-global route; CI.
+fill; the top from RTL to GDS with metal and Activ fill (run T14); CI.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -85,18 +94,18 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition DRC: only TM2.c, the global TopMetal2 density, which a
   partition without TopMetal2 cannot meet (a locked limit that misstates
   the requirements, listed as such).
-- The top: the counter memories now lie across the spine's ends and global
-  route has no overflow (run T10). The tree builder pads the registers to
-  about 3.7 ns behind the clock port, so the inputs take about 3.4 ns of hold
-  delay and the outputs lose that time (setup -2.394 ns and hold -0.332 ns
-  at global route). Its detailed route fell from 43,557 to 6,688
-  violations in five iterations on 4 threads and had not finished when the
-  pass ended, so the top has no GDS and every sign-off check that reads the
-  top's layout fails for want of it. The top's sign-off without a layout is
-  OPEN with 7 checks passed (lock, design, size, bench, coverage, goals,
-  record) and every open item on the pending list.
-- Own checks that need the top's routed layout have not run on one: flat
-  timing, TopMetal2 spacing on a top GDS, the top's IR and decap/spares.
+- Top timing (run T14): setup -1.689 ns at the slow corner over 666
+  endpoints, hold -0.285 ns (slow) and -0.158 ns (fast), and flat timing
+  of both final netlists a little worse (-1.887 ns, -0.355 ns). The tree
+  builder puts the top's registers about 3.6 ns behind the clock port, in
+  step with the partitions' own trees. The top has no ECO stage yet; the
+  partition's, which repairs on the extracted layout and buffers the scan
+  ports, is the model for it.
+- Top electrical (T14): two hold buffers in verdict queue 1 drive 12 and 9
+  loads against the fanout limit of 8, and seven scan ports meet logic with
+  no buffer.
+- Top spare groups (T14): ten of 122 groups span more than 50 um after the
+  clock tree's legalization moved their cells.
 - Block mutants 25 of 30 against the bar of 26; the survivors are explained
   in `signoff/pending`.
 
@@ -130,14 +139,18 @@ as signed off.
 runs the sign-off function checks of both levels, the partition flow through global
 placement and repair, the early sign-off of both levels, the floorplan check and the
 four-state simulation. `make gds` takes the partition to GDS, `make eco` repairs the
-routed partition and streams the final GDS, `make signoff-pol_part` signs it off, and
-`make top-gds` takes the top to GDS. The project's own checks, outside `signoff`: `tests/mbist/run.sh` (faulty-SRAM MBIST),
+routed partition and streams the final GDS, `make signoff-pol_part` signs it off,
+`make top-gds` takes the top to GDS and `make signoff-nith_pol` signs it off.
+`make signoff` runs both levels' sign-off and every own check below on the final
+layouts and netlists. The project's own checks, outside `signoff`: `tests/mbist/run.sh` (faulty-SRAM MBIST),
 `tests/fourstate/run.sh` (four-state simulation), `make check-scan` (scan shift through
 all 20 chains), `make check-floorplan`, `scripts/check_decap_spares.py`,
 `scripts/check_ir_em.py`, `scripts/check_tm2_spacing.py`, `scripts/flat_timing.sh`,
 `scripts/clock_slew.tcl`, `scripts/idle_power.sh` (with `scripts/slash_names.sh`)
 and `scripts/mbist_final.sh`; `tests/layout/run.sh` and `tests/power/names.sh` show
 the checks failing on bad inputs. The partition's final GDS takes its Activ fill
-from `flow/common/activ_fill.py`, which `make eco` runs after streaming. The top is not
-routed, so the checks that need its layout have run only on the partition or on
-placed databases, as `signoff/pending` says.
+from `flow/common/activ_fill.py`, which `make eco` runs after streaming, and
+`make top-gds` runs it on the top without reading the macros' shapes. Flat timing
+reads netlists that `scripts/timing_netlist.tcl` writes from the final databases
+with their antenna diodes, since the flow's netlists leave them out and the
+extraction names their pins.
