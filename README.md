@@ -73,7 +73,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Partition coverage | 90% lines and branches | passed | E7, 7b60942 |
 | Block mutants | 85% / 70% | 25 of 30 (83.3%) / 16 of 20 | sign-off of the top, 5b740d7 |
 | Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
-| Idle power | <= 15% of full load | 13.51% (partition final netlist x 4, top synthesized, no SPEF; passes) | `scripts/idle_power.sh`, E7, 7b60942 |
+| Idle power | <= 15% of full load | 18.53% (both final netlists, typical parasitics; the clock tree takes 81% of it). Before the tree: 13.51% | `scripts/idle_power.sh`, T14, 4359684 |
 
 ## Status
 
@@ -106,6 +106,9 @@ Open, each listed in `signoff/pending` with its figure:
   no buffer.
 - Top spare groups (T14): ten of 122 groups span more than 50 um after the
   clock tree's legalization moved their cells.
+- Idle power (T14): 18.53% of full load on the final netlists. The clock
+  tree takes 81% of the idle power, with 398 sg13g2_buf_16 delay buffers
+  that the tree builder put in for latency balancing.
 - Block mutants 25 of 30 against the bar of 26; the survivors are explained
   in `signoff/pending`.
 
