@@ -153,6 +153,11 @@ the seven unread inputs are the descriptor's unused field and two bits of
 the configuration words that the interface datasheet ignores (sections 2.1
 and 3.1), and the MBIST status crossing named the counter memories'
 status port, where the final netlist has the collars' result registers.
+Named so, the crossing failed as the scheme qualified, since the TAP masks
+the results with an AND on the synchronized done rather than a select or
+enable, which the check counts as the scheme other; it is now listed so,
+with its reason. ``signoff run --only structure,crossings`` on the same
+layout then passed both (7 of 7 and 13 of 13 items).
 The rest want a timing ECO on the routed top, which the top does not have
 yet. The hold misses lie on scan links inside verdict queue 1, where the
 flow's hold buffers also broke the fanout limit, and the seven scan ports

@@ -134,15 +134,16 @@ scheme = "synchroniser"
 from   = ["u_mbist.u_ctrl.busy", "u_mbist.u_ctrl.done", "u_mbist.u_ctrl.drain_wait", "u_mbist.u_ctrl.pass"]
 reason = "MBIST status levels, each read in the tck domain after its own synchronizer"
 
-# The counter memories' status comes from their collars' result registers,
-# which the final netlist names in place of the port
+# Macro results reach the TAP masked by the synchronized done, an AND on the
+# data rather than a select or enable, which the crossing check counts as
+# the scheme other. The counter memories' status comes from their collars'
+# result registers, which the final netlist names in place of the port.
 [[crossing]]
-scheme   = "qualified"
-from     = ["u_part*.bist_status", "u_counter_mem.u_mem*_collar.fail", "u_counter_mem.u_mem*_collar.kind",
-            "u_counter_mem.u_mem*_collar.location"]
-to       = ["u_mbist.u_tap.dr"]
-gated_by = ["u_mbist.u_done_sync.stage2"]
-reason   = "macro results are held while done is high and are masked by the synchronized done at Capture-DR"
+scheme = "other"
+from   = ["u_part*.bist_status", "u_counter_mem.u_mem*_collar.fail", "u_counter_mem.u_mem*_collar.kind",
+          "u_counter_mem.u_mem*_collar.location"]
+to     = ["u_mbist.u_tap.dr"]
+reason = "macro results change only while done is low and are masked by done after u_done_sync, so a Capture-DR sees zero or settled results"
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's

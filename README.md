@@ -28,8 +28,10 @@ kept the logic off the counter memories. Its sign-off (T14) fails on
 timing (setup -1.689 ns, hold -0.285 ns), on the fanout of two hold buffers
 and seven unbuffered scan ports, and on two configuration gaps that were
 mended after the run (unread inputs that the interface datasheet ignores,
-and the counter memories' MBIST status crossing under its final-netlist
-names). The top has had no timing ECO yet.
+and the MBIST status crossing, now listed under the collars' register names
+of the final netlist and as the scheme that an AND mask with the
+synchronized done makes). A run of structure and crossings alone on the
+same layout passed both. The top has had no timing ECO yet.
 
 ## Targets
 
