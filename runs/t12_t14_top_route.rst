@@ -176,6 +176,11 @@ Decap and spares, top                fail: decap 5.00%, spares 2.11% in 122
 MBIST, both final netlists           pass, 18 of 18 in 6,106 cycles
 Flat timing, slow                    fail: setup -1.887 ns, hold -0.355 ns
 Flat timing, fast                    fail: hold -0.205 ns
+Idle power, both final netlists      fail: 18.53% of full load (limit 15%)
+Clock-pin slew script                no clock-path slew limit in the SDC,
+                                     nothing checked
+Antenna, kit deck made stricter      9 gates over 200 (up to 1,032), one in
+                                     the west channel, eight in partitions
 ===================================  ==========================================
 
 The spare groups were whole after placement (no group over 50 um). The
@@ -185,3 +190,10 @@ further: the spare cells are held only while the spare step legalizes.
 Flat timing first failed on 15,702 SPEF warnings, since the flow's final
 netlist leaves out the antenna diodes whose pins the extraction names;
 scripts/timing_netlist.tcl writes the netlists with them.
+
+Idle power read 13.51% on the top's synthesized netlist without parasitics.
+On the final netlists the clock tree takes 81% of the idle power (13.08 of
+15.59 mW), with 398 sg13g2_buf_16 delay buffers that the tree builder put
+in for latency balancing, 118 in the top and 70 in each partition. The
+stricter antenna deck counts a diode only if the layers up to the one
+judged join it to the gate; its nine gates have not been traced yet.
