@@ -384,14 +384,17 @@ Item                       Size (um)               Area (mm2)
 Partition die              1459.20 x 974.28        1.422
 Partition core             1439.04 x 952.56        1.371
 Spine width                878.40
-Channel                    39.84
+Channel                    39.48
 Block die                  3816.96 x 2008.56       7.667
 =========================  ======================  ==================
 
 In the partition the four macros lie flush with the west core edge, flow bank
 0 at the north, and all 291 signal pins lie on the east edge within 220 um of
 the south-east corner. The block is 2 x 1459.20 + 878.40 + 2 x 10.08 um wide
-and 2 x 974.28 + 39.84 + 2 x 10.08 um tall.
+and 2 x 974.28 + 39.84 + 2 x 10.08 um tall. Each row of partition copies then
+moves into the channel, to the first Metal3 track of the top that its pins
+land on (0.12 um for the south row and 0.24 um for the north one), which
+leaves 39.48 um between them (run T13).
 
 7.4 Routing layers
 ------------------
