@@ -148,6 +148,13 @@ checks that had ended when this record was written:
     PASS  constrained, exceptions, clocks, sdc, macros, coverage, gatesim,
           routing, power, rtl, ir, bench, parasitics, corners
 
+DRC had not ended when the session did. The density deck and one of the
+other decks wrote reports with no violation; one deck, run flat on one
+thread over the whole top, was still running after three hours. LVS had
+extracted the layout but not compared it, and mutants, levels, goals and
+the record had not printed, so the run wrote no figures to
+runs/signoff.csv.
+
 Two of the failures are gaps in the configuration, mended after the run:
 the seven unread inputs are the descriptor's unused field and two bits of
 the configuration words that the interface datasheet ignores (sections 2.1

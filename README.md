@@ -31,7 +31,11 @@ mended after the run (unread inputs that the interface datasheet ignores,
 and the MBIST status crossing, now listed under the collars' register names
 of the final netlist and as the scheme that an AND mask with the
 synchronized done makes). A run of structure and crossings alone on the
-same layout passed both. The top has had no timing ECO yet.
+same layout passed both. The sign-off run's DRC had not ended when this
+session did: the density deck and one other reported no violation, and one
+deck, single-threaded on the flat top, was still running after three hours,
+so DRC, LVS, mutants and the run's record are not known for T14. The top
+has had no timing ECO yet.
 
 ## Targets
 
