@@ -132,7 +132,7 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sha256
 
 # The GDS is streamed from the folder of 6_final.def, where the .lyt finds
 # its LEF files. From anywhere else the vias would be lost.
-$(STAMPS)/part_final.sha256: $(PART)/5_route.odb $(STAMPS)/part_final.settings flow/pol_part/fill.tcl \
+$(STAMPS)/part_final.sha256: $(PART)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl
 $(PART)/6_final.gds: $(STAMPS)/part_final.sha256
 	$(call orfs,pol_part) do-final do-gds
@@ -161,7 +161,7 @@ $(PART_ECO)/5_route.odb: $(STAMPS)/part_eco.sha256
 # Activ fill into the streamed GDS, clear of the SRAM macros
 PART_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_1P_64x64_c2_bm_bist
 
-$(STAMPS)/part_eco_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/pol_part/fill.tcl \
+$(STAMPS)/part_eco_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
 $(PART_ECO)/6_final.gds: $(STAMPS)/part_eco_final.sha256
 	$(call orfs,pol_part) FLOW_VARIANT=eco do-final do-gds

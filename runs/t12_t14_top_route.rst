@@ -111,7 +111,7 @@ GDS
 ===
 
 The flow's metal fill takes the partition's smaller shapes on Metal1 to
-Metal5 (flow/nith_pol/fill.tcl), and flow/common/activ_fill.py then draws
+Metal5 (flow/nith_pol/fill.tcl, since merged with the partition's into flow/common/fill.tcl), and flow/common/activ_fill.py then draws
 the spine's and channels' Activ fill. Read with the macros' shapes, the
 script grew to 42 GB and was stopped by the kernel after 25 minutes, so
 for the top it no longer reads inside the macros and keeps 1.5 um from

@@ -35,7 +35,7 @@ $(TOP)/5_route.odb: $(STAMPS)/top_route.sha256
 TOP_MACROS := pol_part,RM_IHPSG13_2P_512x32_c2_bm_bist
 
 $(STAMPS)/top_final.sha256: $(TOP)/5_route.odb $(STAMPS)/top_final.settings \
-	flow/nith_pol/final_report.tcl flow/nith_pol/fill.tcl flow/pol_part/report.tcl \
+	flow/nith_pol/final_report.tcl flow/common/fill.tcl flow/pol_part/report.tcl \
 	flow/common/activ_fill.py $(PART_ECO)/6_final.gds
 $(TOP)/6_final.gds: $(STAMPS)/top_final.sha256
 	$(top_orfs) do-final do-gds

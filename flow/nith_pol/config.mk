@@ -220,5 +220,9 @@ export FILL_CELLS              = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g
 # Finishing
 # ----------------------------------------------------------------------------
 export USE_FILL              = 1
-export PRE_DENSITY_FILL_TCL  = $(TOP_DIR)/fill.tcl
+export PRE_DENSITY_FILL_TCL  = $(COMMON_DIR)/fill.tcl
+
+# Every layer is filled here, TopMetal2 over the partitions too
+export FILL_OMIT_LAYERS        =
+export FILL_MARGIN_OMIT_LAYERS =
 export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

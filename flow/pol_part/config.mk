@@ -143,7 +143,11 @@ export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_
 # Finishing
 # ----------------------------------------------------------------------------
 export USE_FILL              = 1
-export PRE_DENSITY_FILL_TCL  = $(PART_DIR)/fill.tcl
+export PRE_DENSITY_FILL_TCL  = $(COMMON_DIR)/fill.tcl
+
+# TopMetal2 fill belongs to the top, whose straps cross the partition
+export FILL_OMIT_LAYERS        = TopMetal2
+export FILL_MARGIN_OMIT_LAYERS = TopMetal1
 export POST_FINAL_REPORT_TCL = $(PART_DIR)/final_report.tcl
 
 # The ECO on the routed layout buffers every SRAM output whose extracted

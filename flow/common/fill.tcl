@@ -1,12 +1,14 @@
 # ============================================================================
 # fill.tcl
-# Metal fill rules of the partition, and fill of the core's margin
+# Metal fill rules of a level, and fill of the core's margin
 # ============================================================================
 
 # A run-time copy of the platform's rules, changed in two ways:
 #
-# - TopMetal2 is left out. The top's straps run on it across the partition,
-#   so its fill belongs to the top.
+# - The layers in FILL_OMIT_LAYERS are left out, and those in
+#   FILL_MARGIN_OMIT_LAYERS from the margin too. A partition leaves out
+#   TopMetal2, since the top's straps run on it across the partition and its
+#   fill belongs to the top.
 # - Metal1 to Metal5 take smaller shapes as well, closer to the wiring. The
 #   platform's single 2 x 5 um shape at 1.0 um from wiring left Metal1 to
 #   Metal5 at 29 to 31% against the 35% of the global density rules (Mn.j),
@@ -21,7 +23,8 @@ set margin_rules $::env(OBJECTS_DIR)/fill_rules_margin.json
 exec python3 -c {
 import json, sys
 rules = json.load(open(sys.argv[1]))
-del rules["layers"]["TopMetal2"]
+for name in sys.argv[4].split():
+    del rules["layers"][name]
 for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     shapes = rules["layers"][name]["non-opc"]
     shapes["width"] = [5.0, 3.0, 2.0, 2.0, 1.0]
@@ -29,16 +32,17 @@ for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     shapes["space_to_fill"] = 0.6
     shapes["space_to_non_fill"] = 0.45
 json.dump(rules, open(sys.argv[2], "w"), indent=2)
-del rules["layers"]["TopMetal1"]
+for name in sys.argv[5].split():
+    del rules["layers"][name]
 json.dump(rules, open(sys.argv[3], "w"), indent=2)
-} $::env(FILL_CONFIG) $rules $margin_rules
+} $::env(FILL_CONFIG) $rules $margin_rules $::env(FILL_OMIT_LAYERS) $::env(FILL_MARGIN_OMIT_LAYERS)
 set ::env(FILL_CONFIG) $rules
 
 # The flow fills the core only. The margin between the core and the
 # outline, 10 to 11 um wide, is 3.4% of the partition and held no metal fill,
-# which left Metal2 under 35% with the rules above. It is filled here on
-# Metal1 to Metal5 in four strips that keep 2 um from the outline, where the
-# top's wires meet the pins, and 1 um from the core and from each other.
+# which left Metal2 under 35% with the rules above. It is filled here with
+# the margin's rules in four strips that keep 2 um from the outline, where
+# wires meet the pins, and 1 um from the core and from each other.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
