@@ -62,6 +62,7 @@ SETTINGS_cts       := $(COMMON_SETTINGS)|Clock tree
 SETTINGS_grt       := $(COMMON_SETTINGS)|Clock tree|Routing
 SETTINGS_route     := $(COMMON_SETTINGS)|Routing
 SETTINGS_final     := $(COMMON_SETTINGS)|Finishing
+SETTINGS_eco       := $(COMMON_SETTINGS)|Timing ECO
 
 define write_settings
 	@mkdir -p $(@D)
@@ -147,18 +148,19 @@ PART_ECO         := build/pol_part/results/$(PLATFORM)/pol_part/eco
 PART_ECO_REPORTS := build/pol_part/reports/$(PLATFORM)/pol_part/eco
 
 $(STAMPS)/part_eco.sha256: $(PART)/6_final.gds $(STAMPS)/part_route.settings $(STAMPS)/part_final.settings \
-	flow/pol_part/eco_timing.tcl flow/pol_part/grt.tcl flow/common/macro_clocks.tcl \
+	flow/common/eco_timing.tcl flow/pol_part/grt.tcl flow/common/macro_clocks.tcl \
 	flow/common/spef_scale.py flow/pol_part/flow.sdc constraints/pol_part/func.sdc
 $(PART_ECO)/5_route.odb: $(STAMPS)/part_eco.sha256
 	mkdir -p $(@D)
 	cp $(PART)/5_route.odb $(PART)/5_route.sdc $(PART)/1_2_yosys.v $(@D)/
 	$(PYTHON) flow/common/spef_scale.py $(PART)/6_final.spef $(@D)/slow.spef 1.12
 	$(PYTHON) flow/common/spef_scale.py $(PART)/6_final.spef $(@D)/fast.spef 0.88
-	$(call orfs,pol_part) FLOW_VARIANT=eco run RUN_SCRIPT=flow/pol_part/eco_timing.tcl \
+	$(call orfs,pol_part) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco
 
 # The flow's fill draws metal only, so flow/common/activ_fill.py draws the
 # Activ fill into the streamed GDS, clear of the SRAM macros
+comma := ,
 PART_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_1P_64x64_c2_bm_bist
 
 $(STAMPS)/part_eco_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
@@ -174,6 +176,14 @@ $(PART_ECO)/6_final.odb: $(PART_ECO)/6_final.gds
 	test -f $@
 
 eco: $(PART_ECO)/6_final.gds
+
+# The partition as one subcircuit of the kit's cells and SRAM macros, which
+# the top's LVS reads (scripts/write_cdl.tcl)
+SRAM_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl
+$(PART_ECO)/pol_part.cdl: $(PART_ECO)/6_final.odb scripts/write_cdl.tcl
+	CDL_ODB=$< CDL_OUT=$@ \
+	  CDL_MASTERS="$(FLOW_HOME)/platforms/$(PLATFORM)/cdl/sg13g2_stdcell.cdl $(foreach m,$(subst $(comma), ,$(PART_MACROS)),$(SRAM_CDL)/$(m).cdl)" \
+	  openroad -no_splash -exit scripts/write_cdl.tcl
 
 doc/images/pol_part_layout.png: $(PART_ECO)/6_final.gds flow/common/layout_picture.py
 	@mkdir -p $(@D)
@@ -299,19 +309,19 @@ TOP_SIGNOFF  := build/signoff/nith_pol
 PART_SIGNOFF := build/signoff/pol_part
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-# Every check of the routed top, which reads the partition's final layout
-# too. It holds eight threads.
-signoff-nith_pol: $(TOP)/6_final.gds $(PART_ECO)/6_final.gds
+# Every check of the top after its timing ECO, which reads the partition's
+# final layout too. It holds eight threads.
+signoff-nith_pol: $(TOP_ECO)/6_final.gds $(PART_ECO)/6_final.gds
 	signoff run signoff/nith_pol.toml -j 8 --out $(TOP_SIGNOFF)
 
 # TM2.bR on the top's GDS, which holds every TopMetal2 shape (the
 # partition has none); the top's decap, spare groups (the partitions' points
 # are served by their own), IR and strap current
 check-layout-top: signoff-nith_pol
-	$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(TOP)/6_final.gds
-	$(PYTHON) scripts/check_decap_spares.py $(TOP)/6_final.odb --own-spares pol_part
+	$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(TOP_ECO)/6_final.gds
+	$(PYTHON) scripts/check_decap_spares.py $(TOP_ECO)/6_final.odb --own-spares pol_part
 	$(PYTHON) scripts/check_ir_em.py $(TOP_SIGNOFF)/ir --report $(TOP_SIGNOFF)/report.json \
-	  --layout $(TOP)/6_final.odb --level top
+	  --layout $(TOP_ECO)/6_final.odb --level top
 
 # Flat timing of both final netlists, written again with their antenna
 # diodes, whose pins the extraction names. Each corner reads the parasitics
@@ -319,7 +329,7 @@ check-layout-top: signoff-nith_pol
 FLAT_NETLISTS := build/h_sta/netlists
 spef_of = $(firstword $(wildcard $(1)/parasitics/$(2)_*.spef) $(1)/parasitics/$(2)_missing.spef)
 
-$(FLAT_NETLISTS)/top_6_final.v: $(TOP)/6_final.odb scripts/timing_netlist.tcl
+$(FLAT_NETLISTS)/top_6_final.v: $(TOP_ECO)/6_final.odb scripts/timing_netlist.tcl
 	@mkdir -p $(@D)
 	TIMING_ODB=$< TIMING_NETLIST=$@ openroad -no_splash -exit scripts/timing_netlist.tcl
 
@@ -336,8 +346,8 @@ check-flat-timing: signoff-nith_pol signoff-pol_part $(FLAT_NETLISTS)/top_6_fina
 # MBIST and idle power on both final netlists, idle power with the typical
 # parasitics
 check-final-netlists: signoff-nith_pol signoff-pol_part
-	scripts/mbist_final.sh -t $(TOP)/6_final.v -p $(PART_ECO)/6_final.v
-	scripts/idle_power.sh -t $(TOP)/6_final.v -p $(PART_ECO)/6_final.v \
+	scripts/mbist_final.sh -t $(TOP_ECO)/6_final.v -p $(PART_ECO)/6_final.v
+	scripts/idle_power.sh -t $(TOP_ECO)/6_final.v -p $(PART_ECO)/6_final.v \
 	  -s $(call spef_of,$(TOP_SIGNOFF),typ) -q $(call spef_of,$(PART_SIGNOFF),typ)
 
 # Not signed off until every step passes

@@ -47,8 +47,45 @@ $(TOP)/6_final.gds: $(STAMPS)/top_final.sha256
 $(TOP)/6_final.odb: $(TOP)/6_final.gds
 	test -f $@
 
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+# Slew, setup, hold and fanout repair on the routed top, as a variant of its
+# own that starts from the routed database and ends in a GDS, as the
+# partition's does. The extraction of the flow's final stage is scaled as
+# sign-off scales it at each corner.
+TOP_ECO         := build/nith_pol/results/$(PLATFORM)/nith_pol/eco
+TOP_ECO_REPORTS := build/nith_pol/reports/$(PLATFORM)/nith_pol/eco
+
+$(STAMPS)/top_eco.sha256: $(TOP)/6_final.gds $(STAMPS)/top_route.settings $(STAMPS)/top_eco.settings \
+	flow/common/eco_timing.tcl flow/nith_pol/grt.tcl flow/common/macro_clocks.tcl \
+	flow/common/spef_scale.py flow/nith_pol/flow.sdc flow/nith_pol/eco.sdc constraints/nith_pol/func.sdc
+$(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco.sha256
+	mkdir -p $(@D)
+	cp $(TOP)/5_route.odb $(TOP)/5_route.sdc $(TOP)/1_2_yosys.v $(@D)/
+	$(PYTHON) flow/common/spef_scale.py $(TOP)/6_final.spef $(@D)/slow.spef 1.12
+	$(PYTHON) flow/common/spef_scale.py $(TOP)/6_final.spef $(@D)/fast.spef 0.88
+	$(top_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
+
+$(STAMPS)/top_eco_final.sha256: $(TOP_ECO)/5_route.odb $(STAMPS)/top_final.settings \
+	flow/nith_pol/final_report.tcl flow/common/fill.tcl flow/pol_part/report.tcl \
+	flow/common/activ_fill.py $(PART_ECO)/6_final.gds
+$(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco_final.sha256
+	$(top_orfs) FLOW_VARIANT=eco do-final do-gds
+	grep -q '^setup_wns_slow_ns' $(TOP_ECO_REPORTS)/6_final_summary.rpt
+	klayout -b -r flow/common/activ_fill.py -rd gds=$@ -rd out=$(@D)/6_final_activ.gds \
+	  -rd prefix=nith_pol_activ_fill -rd macros=$(TOP_MACROS) -rd skip=macros > $(TOP_ECO_REPORTS)/activ_fill.log
+	mv $(@D)/6_final_activ.gds $@
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_final.gds
+	test -f $@
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/6_final.gds
+
 # Picture of the final layout, as for the partition
-doc/images/nith_pol_final.png: $(TOP)/6_final.gds flow/common/layout_picture.py
+doc/images/nith_pol_final.png: $(TOP_ECO)/6_final.gds flow/common/layout_picture.py
 	@mkdir -p $(@D)
 	klayout -zz -r flow/common/layout_picture.py -rd gds=$< -rd png=$@ -rd width=900
 

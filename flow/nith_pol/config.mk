@@ -226,3 +226,41 @@ export PRE_DENSITY_FILL_TCL  = $(COMMON_DIR)/fill.tcl
 export FILL_OMIT_LAYERS        =
 export FILL_MARGIN_OMIT_LAYERS =
 export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+# Slew, setup, hold and fanout repair on the routed top with its extraction
+# (flow/common/eco_timing.tcl, as in the partition). The flow repairs
+# timing only after the tree, with placement estimates, and run T14 ended
+# at setup -1.689 ns and hold -0.285 ns in sign-off.
+export ECO_MACRO_OUTPUT_MASTERS = RM_IHPSG13_*
+export ECO_MACRO_OUTPUT_FF      = 45
+export ECO_MACRO_OUTPUT_BUFFER  = sg13g2_buf_4
+export ECO_SETUP_MARGIN         = 0.30
+export ECO_SLEW_MARGIN          = 70
+export ECO_ANTENNA_ROUNDS       = 4
+
+# Antenna diodes from 10% under the ratio limit. The top's flow repaired at
+# the limit and sign-off's antenna check passed (run T14). At the
+# partition's 40%, the repair asked for 126 diodes after the ECO's reroute,
+# 88 of them beside gates in the full rows of the channel mouths, and the
+# 55 nets stayed over in the next round (run T15, second try).
+export ECO_ANTENNA_MARGIN       = 10
+
+# The scan enable's path into the tck domain takes the scan mode's bound
+export ECO_SDC                  = $(TOP_DIR)/eco.sdc
+
+# New buffers at the die edge land in the channel mouths, whose rows the
+# port registers fill. The placer's default reach (500 sites, 100 rows) left
+# 58 cells unplaced there, and a reach of 1,000 by 20 um left 15, all at the
+# east port. The reach is in um.
+export ECO_MAX_DISPLACEMENT     = 1500 400
+
+# The kit's fanout limit, which two hold buffers broke in run T14
+export ECO_MAX_FANOUT           = 8
+
+# Chains 16 to 19 end at the top's scan ports, which the chains reach after
+# the flow buffered the ports (run T14: 7 ports met logic directly)
+export ECO_OUTPUT_PORTS         = scan_out*
+export ECO_INPUT_PORTS          = scan_in*

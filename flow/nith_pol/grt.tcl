@@ -25,6 +25,12 @@ set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set placed 0
 
+# The timing ECO routes a database that has its cells already
+if {[$block findInst antenna_in_0] ne "NULL" || [$block findInst antenna_out_0] ne "NULL"} {
+  utl::info FLW 802 "The antenna cells at the partition edges are placed already"
+  return
+}
+
 proc add_diode {block master net x y name} {
   set cell [odb::dbInst_create $block $master $name]
   [$cell findITerm A] connect $net

@@ -1,7 +1,19 @@
 # ============================================================================
 # eco_timing.tcl
-# Timing and slew repair on the routed partition
+# Timing and slew repair on a routed level
 # ============================================================================
+
+# Used by the partition and by the top. Settings that only one level needs
+# default to the partition's behaviour:
+#   ECO_MACRO_OUTPUT_MASTERS  macros whose outputs may get a buffer (all)
+#   ECO_OUTPUT_PORTS          output ports that get a buffer of their own
+#                             where they share a net with logic (all)
+#   ECO_INPUT_PORTS           input ports that get a buffer of their own
+#                             where they meet logic directly (none)
+#   ECO_MAX_FANOUT            fanout limit given to the resizer (none)
+#   ECO_SDC                   constraints read after the flow's (none)
+#   ECO_MAX_DISPLACEMENT      legalization reach in sites and rows (the
+#                             placer's default)
 
 # Repair on the extracted layout, for what the tree stage could not see:
 # long routed wires at the SRAM outputs and the hold at the SRAM inputs.
@@ -16,16 +28,89 @@ utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 # buffer_input and buffer_output
 source [file join [file dirname [info script]] .. common macro_clocks.tcl]
+
+# Where legalization fails, the database is written for inspection first
+proc eco_legalize {} {
+  set reach {}
+  if {[info exists ::env(ECO_MAX_DISPLACEMENT)] && $::env(ECO_MAX_DISPLACEMENT) ne ""} {
+    set reach [list -max_displacement $::env(ECO_MAX_DISPLACEMENT)]
+  }
+  if {[catch {detailed_placement {*}$reach} message]} {
+    write_db $::env(RESULTS_DIR)/5_4_eco_unplaced.odb
+    error $message
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Antenna repair and the routed database
+# ----------------------------------------------------------------------------
+proc eco_finish {block} {
+  # The router's antenna check passed two nets that sign-off's check finds over
+  # the ratio of 200 (run E2: 216.6 and 240.8), so diodes go in from
+  # ECO_ANTENNA_MARGIN % under the limit. Each new route can break the rule
+  # again (run E4: two nets that the last route made), so repair and route
+  # repeat until no diode is added.
+  for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+    set cells_before [llength [$block getInsts]]
+    # The repair legalizes its diodes within the placer's default reach. In
+    # the top's crowded channel mouths that left 88 of 126 diodes unplaced
+    # (run T15, first try); they are then legalized with the ECO's reach.
+    if {[catch {repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)} message]} {
+      if {![string match *DPL-0036* $message]} {
+        error $message
+      }
+      utl::warn FLW 909 "Antenna diodes left unplaced by the repair are legalized again"
+      eco_legalize
+    }
+    set added [expr {[llength [$block getInsts]] - $cells_before}]
+    utl::info FLW 905 "Antenna round $round: $added diodes added"
+    if {$added == 0} {
+      break
+    }
+    # A round that needs as many diodes as the one before has mended nothing
+    if {$round > 1 && $added >= $last_added} {
+      utl::error FLW 910 "Antenna round $round added $added diodes after $last_added: no progress"
+    }
+    set last_added $added
+    eco_legalize
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
+      -droute_end_iter 64 -verbose 1
+  }
+  if {$added} {
+    utl::error FLW 907 "Antenna repair still added diodes in round $::env(ECO_ANTENNA_ROUNDS)"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
+
+# With ECO_FROM_ROUTED = 1, the run starts again from the database that an
+# earlier run wrote after its detailed route (5_4_eco_routed.odb), and only
+# repairs antennas and writes the result
+if {[info exists ::env(ECO_FROM_ROUTED)] && $::env(ECO_FROM_ROUTED)} {
+  load_design 5_4_eco_routed.odb 5_route.sdc
+  eco_finish [ord::get_db_block]
+  return
+}
+
 load_design 5_route.odb 5_route.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(POL_FLOW_SDC)
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  read_sdc $::env(ECO_SDC)
+}
 # The extraction rules are nominal only, so the corner copies scale their
 # capacitance as sign-off does (1.12 slow, 0.88 fast)
 read_spef -corner slow $::env(RESULTS_DIR)/slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/fast.spef
 
 set block [ord::get_db_block]
+
 
 # The spare ties' nets were named as their cells, which no Verilog netlist
 # allows; they take a suffix here.
@@ -90,8 +175,9 @@ foreach inst [$block getInsts] {
 set scene [sta::find_scene slow]
 set dbu [$block getDefUnits]
 set buffered 0
+set macro_masters [expr {[info exists ::env(ECO_MACRO_OUTPUT_MASTERS)] ? $::env(ECO_MACRO_OUTPUT_MASTERS) : "*"}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || ![string match $macro_masters [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -111,7 +197,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 903 "Buffered $buffered SRAM outputs over $::env(ECO_MACRO_OUTPUT_FF) fF"
-detailed_placement
+eco_legalize
 
 # insert_buffer keeps the net's name, and so its extraction, on the loads'
 # side, and the new net from the pin to the buffer takes an estimate
@@ -124,12 +210,26 @@ report_slack "With the SRAM output buffers"
 # Slow transitions count from ECO_SLEW_MARGIN % under the limit (0.75 ns of
 # 2.51 ns at the slow corner), which takes weak gates off long wires (run
 # E1: an o21ai_1 drove 85 fF at 1.29 ns into an output-queue register)
+#
+# Where a fanout limit is given, the resizer also splits the nets over it.
+# The kit's Liberty limit of 8 alone does not make it act: the top's flow
+# left hold buffers with 12 and 9 loads (run T14).
+if {[info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
+}
 repair_design -verbose -match_cell_footprint -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # Modified nets take placement estimates, about 6% under the nominal
 # extraction at equal length (run E1), hence a setup margin
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose
+
+# Hold buffers take over every load of the net that they delay, so a second
+# pass splits those that the timing repair left over the fanout limit
+if {[info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) ne ""} {
+  repair_design -verbose -match_cell_footprint -slew_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 # The scan chains are stitched after the flow buffers the ports, so a chain
 # end drives its scan_out port and its functional loads from one net (run
@@ -138,9 +238,11 @@ repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $
 set port_master [[ord::get_db] findMaster $::env(ECO_MACRO_OUTPUT_BUFFER)]
 set core [$block getCoreArea]
 set port_buffers 0
+set output_ports [expr {[info exists ::env(ECO_OUTPUT_PORTS)] ? $::env(ECO_OUTPUT_PORTS) : "*"}]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]
+      || ![string match $output_ports [$bterm getName]]} {
     continue
   }
   set iterms [$net getITerms]
@@ -172,8 +274,53 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 utl::info FLW 904 "Buffered $port_buffers output ports that shared a net with logic"
+
+# Scan inputs that the chains reach after the flow buffered the ports meet
+# their flops directly (run T14: scan_in[17] to [19] at the top). Each gets
+# a buffer next to its pin. The port's net keeps the port's name, and the
+# logic's side takes a new one.
+set input_ports [expr {[info exists ::env(ECO_INPUT_PORTS)] ? $::env(ECO_INPUT_PORTS) : ""}]
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wanted 0
+  foreach pattern $input_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set port_net_name [$net getName]
+  $net rename eco_port_out_$name
+  set buffer [odb::dbInst_create $block $port_master eco_in_buffer_$name]
+  set in [odb::dbNet_create $block $port_net_name]
+  $bterm disconnect
+  $bterm connect $in
+  [buffer_input $buffer] connect $in
+  [buffer_output $buffer] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr input_buffers
+}
+utl::info FLW 908 "Buffered $input_buffers input ports that met logic directly"
 global_connect
-detailed_placement
+eco_legalize
 check_placement
 
 # ----------------------------------------------------------------------------
@@ -198,6 +345,7 @@ dict for {name pins} $after {
 }
 utl::info FLW 902 "[llength $changed] nets changed or new"
 report_slack "After repair"
+write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
 foreach name $changed {
   set net [$block findNet $name]
@@ -224,31 +372,6 @@ if {$unguided} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
   -droute_end_iter 64 -verbose 1
+write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 
-# The router's antenna check passed two nets that sign-off's check finds over
-# the ratio of 200 (run E2: 216.6 and 240.8), so diodes go in from
-# ECO_ANTENNA_MARGIN % under the limit. Each new route can break the rule
-# again (run E4: two nets that the last route made), so repair and route
-# repeat until no diode is added.
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set cells_before [llength [$block getInsts]]
-  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-  set added [expr {[llength [$block getInsts]] - $cells_before}]
-  utl::info FLW 905 "Antenna round $round: $added diodes added"
-  if {$added == 0} {
-    break
-  }
-  detailed_placement
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
-    -droute_end_iter 64 -verbose 1
-}
-if {$added} {
-  utl::error FLW 907 "Antenna repair still added diodes in round $::env(ECO_ANTENNA_ROUNDS)"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+eco_finish $block
