@@ -35,7 +35,7 @@ $(TOP)/5_route.odb: $(STAMPS)/top_route.sha256
 TOP_MACROS := pol_part,RM_IHPSG13_2P_512x32_c2_bm_bist
 
 $(STAMPS)/top_final.sha256: $(TOP)/5_route.odb $(STAMPS)/top_final.settings \
-	flow/nith_pol/final_report.tcl flow/common/fill.tcl flow/pol_part/report.tcl \
+	flow/nith_pol/final_report.tcl flow/common/fill.tcl flow/common/fill_clear.tcl flow/pol_part/report.tcl \
 	flow/common/activ_fill.py $(PART_ECO)/6_final.gds
 $(TOP)/6_final.gds: $(STAMPS)/top_final.sha256
 	$(top_orfs) do-final do-gds
@@ -69,7 +69,7 @@ $(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco.sha256
 	  RUN_LOG_NAME_STEM=5_4_eco
 
 $(STAMPS)/top_eco_final.sha256: $(TOP_ECO)/5_route.odb $(STAMPS)/top_final.settings \
-	flow/nith_pol/final_report.tcl flow/common/fill.tcl flow/pol_part/report.tcl \
+	flow/nith_pol/final_report.tcl flow/common/fill.tcl flow/common/fill_clear.tcl flow/pol_part/report.tcl \
 	flow/common/activ_fill.py $(PART_ECO)/6_final.gds
 $(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco_final.sha256
 	$(top_orfs) FLOW_VARIANT=eco do-final do-gds

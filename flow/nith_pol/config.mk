@@ -225,6 +225,13 @@ export PRE_DENSITY_FILL_TCL  = $(COMMON_DIR)/fill.tcl
 # Every layer is filled here, TopMetal2 over the partitions too
 export FILL_OMIT_LAYERS        =
 export FILL_MARGIN_OMIT_LAYERS =
+
+# The partitions hold their own fill up to Metal5, so the top's is taken
+# off them and 1 um around them (flow/common/fill_clear.tcl)
+export POST_DENSITY_FILL_TCL   = $(COMMON_DIR)/fill_clear.tcl
+export FILL_CLEAR_MASTERS      = pol_part
+export FILL_CLEAR_LAYERS       = Metal1 Metal2 Metal3 Metal4 Metal5
+export FILL_CLEAR_HALO_UM      = 1.0
 export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
 
 # ----------------------------------------------------------------------------
