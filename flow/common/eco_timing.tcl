@@ -29,21 +29,100 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # buffer_input and buffer_output
 source [file join [file dirname [info script]] .. common macro_clocks.tcl]
 
-# Where legalization fails, the database is written for inspection first
+# Decap cells count as fill to the legalizer, which does not move them. In
+# the top's channels they took more row length than the logic (run T14: 5,562
+# against 3,799 um of the east channel's 14,590), so cells that the ECO
+# added there found no room, and a wider reach shoved the port registers and
+# output buffers up to 1,280 um along the channel (run T15, third try),
+# whose long wires then broke the antenna rule on 55 nets. With
+# ECO_DECAP_CLEAR_UM set, every decap cell within that distance of a cell
+# that the ECO added goes before each legalization.
+proc eco_clear_decap {} {
+  if {![info exists ::env(ECO_DECAP_CLEAR_UM)] || $::env(ECO_DECAP_CLEAR_UM) eq ""} {
+    return
+  }
+  set block [ord::get_db_block]
+  set reach [expr {round($::env(ECO_DECAP_CLEAR_UM) * [$block getDefUnits])}]
+  set bin [expr {20 * [$block getDefUnits]}]
+  set decaps [dict create]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend decaps "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+    } elseif {![dict exists $::eco_original [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend added $inst
+    }
+  }
+  set removed 0
+  foreach inst $added {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $decaps $bx,$by]} {
+          continue
+        }
+        set kept {}
+        foreach decap [dict get $decaps $bx,$by] {
+          set d [$decap getBBox]
+          if {[$d xMax] > $x0 && [$d xMin] < $x1 && [$d yMax] > $y0 && [$d yMin] < $y1} {
+            odb::dbInst_destroy $decap
+            incr removed
+          } else {
+            lappend kept $decap
+          }
+        }
+        dict set decaps $bx,$by $kept
+      }
+    }
+  }
+  utl::info FLW 911 "Removed $removed decap cells within $::env(ECO_DECAP_CLEAR_UM) um of [llength $added] added cells"
+}
+
+proc eco_mark_original {} {
+  set ::eco_original [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_original [$inst getName] 1
+  }
+}
+
+# Legalization within the placer's default reach, and where that fails,
+# within ECO_MAX_DISPLACEMENT (um). Where that fails too, the database is
+# written for inspection first.
 proc eco_legalize {} {
-  set reach {}
+  eco_clear_decap
+  if {![catch {detailed_placement} message]} {
+    return
+  }
   if {[info exists ::env(ECO_MAX_DISPLACEMENT)] && $::env(ECO_MAX_DISPLACEMENT) ne ""} {
-    set reach [list -max_displacement $::env(ECO_MAX_DISPLACEMENT)]
+    utl::warn FLW 912 "Legalizing again within $::env(ECO_MAX_DISPLACEMENT) um"
+    if {![catch {detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)} message]} {
+      return
+    }
   }
-  if {[catch {detailed_placement {*}$reach} message]} {
-    write_db $::env(RESULTS_DIR)/5_4_eco_unplaced.odb
-    error $message
-  }
+  write_db $::env(RESULTS_DIR)/5_4_eco_unplaced.odb
+  error $message
 }
 
 # ----------------------------------------------------------------------------
 # Antenna repair and the routed database
 # ----------------------------------------------------------------------------
+# Diodes are counted by their master, since the legalization may remove
+# decap cells in the same round (run T15, fifth try: a round counted -217)
+proc eco_diode_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc eco_finish {block} {
   # The router's antenna check passed two nets that sign-off's check finds over
   # the ratio of 200 (run E2: 216.6 and 240.8), so diodes go in from
@@ -51,7 +130,7 @@ proc eco_finish {block} {
   # again (run E4: two nets that the last route made), so repair and route
   # repeat until no diode is added.
   for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-    set cells_before [llength [$block getInsts]]
+    set cells_before [eco_diode_count $block]
     # The repair legalizes its diodes within the placer's default reach. In
     # the top's crowded channel mouths that left 88 of 126 diodes unplaced
     # (run T15, first try); they are then legalized with the ECO's reach.
@@ -62,14 +141,33 @@ proc eco_finish {block} {
       utl::warn FLW 909 "Antenna diodes left unplaced by the repair are legalized again"
       eco_legalize
     }
-    set added [expr {[llength [$block getInsts]] - $cells_before}]
+    set added [expr {[eco_diode_count $block] - $cells_before}]
     utl::info FLW 905 "Antenna round $round: $added diodes added"
     if {$added == 0} {
       break
     }
-    # A round that needs as many diodes as the one before has mended nothing
+    set loose 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            incr loose
+          }
+        }
+      }
+    }
+    if {$loose} {
+      utl::warn FLW 913 "$loose antenna diodes are connected to no net"
+    }
+    # A round that needs as many diodes as the one before has mended
+    # nothing. The layout is then written as it is, with the nets still over
+    # the limit left to sign-off's antenna check, which reports each.
     if {$round > 1 && $added >= $last_added} {
-      utl::error FLW 910 "Antenna round $round added $added diodes after $last_added: no progress"
+      utl::warn FLW 910 "Antenna round $round added $added diodes after $last_added: no progress, repair stopped"
+      eco_legalize
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
+        -droute_end_iter 64 -verbose 1
+      break
     }
     set last_added $added
     eco_legalize
@@ -77,7 +175,7 @@ proc eco_finish {block} {
       -droute_end_iter 64 -verbose 1
   }
   if {$added} {
-    utl::error FLW 907 "Antenna repair still added diodes in round $::env(ECO_ANTENNA_ROUNDS)"
+    utl::warn FLW 907 "Antenna repair still added diodes in its last round"
   }
 
   filler_placement $::env(FILL_CELLS)
@@ -93,13 +191,17 @@ proc eco_finish {block} {
 # repairs antennas and writes the result
 if {[info exists ::env(ECO_FROM_ROUTED)] && $::env(ECO_FROM_ROUTED)} {
   load_design 5_4_eco_routed.odb 5_route.sdc
+  eco_mark_original
   eco_finish [ord::get_db_block]
-  return
+  exit
 }
 
 load_design 5_route.odb 5_route.sdc
 
 set ::clock_tree_built 1
+
+# The cells that the routed database holds, before the ECO adds any
+eco_mark_original
 read_sdc $::env(POL_FLOW_SDC)
 if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
   read_sdc $::env(ECO_SDC)

@@ -248,21 +248,24 @@ export ECO_SETUP_MARGIN         = 0.30
 export ECO_SLEW_MARGIN          = 70
 export ECO_ANTENNA_ROUNDS       = 4
 
-# Antenna diodes from 10% under the ratio limit. The top's flow repaired at
-# the limit and sign-off's antenna check passed (run T14). At the
-# partition's 40%, the repair asked for 126 diodes after the ECO's reroute,
-# 88 of them beside gates in the full rows of the channel mouths, and the
-# 55 nets stayed over in the next round (run T15, second try).
-export ECO_ANTENNA_MARGIN       = 10
+# Antenna diodes from 40% under the ratio limit, as in the partition, where
+# 20% left four nets over sign-off's limit (run E3)
+export ECO_ANTENNA_MARGIN       = 40
 
 # The scan enable's path into the tck domain takes the scan mode's bound
 export ECO_SDC                  = $(TOP_DIR)/eco.sdc
 
 # New buffers at the die edge land in the channel mouths, whose rows the
-# port registers fill. The placer's default reach (500 sites, 100 rows) left
-# 58 cells unplaced there, and a reach of 1,000 by 20 um left 15, all at the
-# east port. The reach is in um.
-export ECO_MAX_DISPLACEMENT     = 1500 400
+# port registers and decap cells fill. The placer's default reach (500
+# sites, 100 rows) left 58 cells unplaced there (run T15, first try), and a
+# reach of 1,500 by 400 um shoved port registers and output buffers up to
+# 1,280 um along the channels (third try). Decap cells near each added cell
+# now make room first; the wider reach (in um) is used only where the
+# default one fails. Within 10 um (543 decap cells) the rows at the east
+# channel mouth stayed full, 1,436 of their 1,448 um taken, and ten cells
+# found no place (fourth try).
+export ECO_DECAP_CLEAR_UM       = 20
+export ECO_MAX_DISPLACEMENT     = 600 400
 
 # The kit's fanout limit, which two hold buffers broke in run T14
 export ECO_MAX_FANOUT           = 8
