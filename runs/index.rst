@@ -53,5 +53,6 @@ E6    pol_part   ECO, stopped (no guides)    -           -          -          -
 E7    pol_part   ECO to GDS, sign-off        -0.200      -0.506     met        0       TM2.c     -     26,966 final           ``e5_e7_partition_eco``
 T12   nith_pol   floorplan, stopped          -           -          -          -       -         -     -                      ``t12_t14_top_route``
 T13   nith_pol   detailed route, stopped     -2.466 GRT  -886.6     -0.303     0       29,710    -     40,544 at GRT          ``t12_t14_top_route``
-T14   nith_pol   GDS, sign-off               -1.689      -265       -0.285     0       -         -     40,491 final           ``t12_t14_top_route``
+T14   nith_pol   GDS, sign-off               -1.689      -265       -0.285     0       24,688    -     40,491 final           ``t12_t14_top_route``, ``t14_t15_top_signoff_eco``
+T15   nith_pol   ECO to GDS, sign-off        -0.098      -1.077     met        0       not run   -     40,937 final           ``t14_t15_top_signoff_eco``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================

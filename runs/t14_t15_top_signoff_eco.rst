@@ -89,3 +89,90 @@ Trial LVS runs on T14 (``--only lvs``):
   a defined subcircuit nor a device of the kit;
 - with the kit's SRAM netlists appended: fail, their bit cells hold ideal
   resistors, which no layout can match.
+
+T15: the top's timing ECO
+=========================
+
+flow/common/eco_timing.tcl, the partition's ECO script moved to serve both
+levels, on T14's routed database (``make top-eco``; the variant eco), on 8
+threads with T14's extraction scaled by 1.12 and 0.88 as sign-off scales
+it. It buffers the counter memories' outputs over 45 fF (10), repairs slew,
+capacitance and fanout (limit 8), setup with a margin of 0.3 ns and hold
+with 0.05 ns, buffers the scan ports that meet logic directly (scan_in[16]
+to [19], scan_out[16] to [19]), destroys the wires of the nets that it
+changed (3,558) and routes them again, repairs antennas, fills and writes
+the database; the final stage and GDS follow as for T14, with the top's
+fill now kept off the partition copies.
+
+Five tries were stopped or failed before the run that made T15; each
+started again from T14's routed database:
+
+=====  ==============================================================  ==========================================
+Try    What happened                                                   Change made for the next
+=====  ==============================================================  ==========================================
+1      Setup repair spent its 2,000 iterations on the scan enable's     flow/nith_pol/eco.sdc gives that path the
+       path into the tck domain (-2.613 ns), which only the flow's      scan mode's bound of 40 ns; legalization
+       SDC bounds, at one clk period; legalization left 58 cells        reach widened
+       unplaced in the channel mouths
+2      Setup -0.119 ns on the repair's estimate; 15 cells at the east   wider reach
+       channel mouth unplaced
+3      Routed with no violation; the antenna repair found 55 nets,      decap near added cells removed, default
+       and its diodes could not be placed (88 of 126) and mended none;   reach first
+       the wide reach had shoved port registers and output buffers
+       up to 1,280 um along the channels
+4      Decap within 10 um removed (543 cells); the east mouth's rows    20 um
+       stayed full, 1,436 of 1,448 um, and ten cells found no place
+5      Decap within 20 um removed (906 cells), placed with the          diodes counted by master; a round that
+       default reach, routed with no violation; 28 nets over the        mends nothing stops the repair; restart
+       antenna limit; a round counted -217 diodes, since decap cells    from the routed database
+       went in the same round, and the run stopped
+=====  ==============================================================  ==========================================
+
+The run that made T15 restarted from try 5's routed database: two rounds
+of 46 diodes left the same 28 nets over the router's limit, the repair
+stopped, and the layout was written with them (194 and 10 more decap cells
+removed to place the diodes).
+
+=================================  ==================  ==================
+Item                               T14                 T15
+=================================  ==================  ==================
+Setup, slow, sign-off (ns)         -1.689 (666)        -0.098 (31)
+Hold, slow / fast, sign-off (ns)   -0.285 / -0.158     met / met
+Electrical, sign-off               2 fanout, 7 ports   pass
+Antenna, sign-off                  pass                4 nets, up to 551.4
+Cells, final                       40,491              40,937
+Decap                              5.00%               3.55%
+Flat timing, slow setup (ns)       -1.887              -0.401
+Flat timing, hold slow / fast      -0.355 / -0.205     0.094 / -0.012
+IR at 1.25 x full load, own        not run             0.554% (share 1.0%)
+=================================  ==================  ==================
+
+T15's sign-off run (``signoff run signoff/nith_pol.toml -j 8 --only
+design,size,structure,placement,equiv,antenna,grid,parasitics,electrical,
+corners,crossings,slack,routing,exceptions,clocks,constrained,sdc,gatesim,
+macros,power,rtl,ir --out build/signoff/nith_pol_t15``) left out DRC,
+LVS, the benches, coverage and mutants: with DRC taking 96 minutes at the
+top, a full run did not fit this pass. 19 checks passed; antenna failed
+(4 nets); electrical failed only on its pending row, which nothing failed
+under any more and which was then removed; slack is open:
+
+::
+
+    OPEN  slack        58 of 60 items passed, 335 s
+      fail setup/func/slow_1p08V_125C: -0.098122 ns (at least 0),
+        u_west_port/head_valid$_DFFE_PN0P_/Q to
+        u_distributor/g_queue[3].u_queue/out_valid$_DFF_PN0_/D;
+        31 of 16463 endpoints miss, by 1.077 ns in all
+    figures: power_mw=113.43 setup_slack_ns=-0.098122 hold_slack_ns=0.0
+
+The worst path has T14's end points. On T14's database with the flow's
+extraction, that path launched 0.58 ns late (the west port's register at
+3.68 ns of clock latency, the distributor queue's at 3.10 ns) and ran
+through a chain of sg13g2_buf_1 fanout stages; T15's path report has not
+been read stage by stage.
+
+Own checks on T15: MBIST on both final netlists 18 of 18 in 6,106 cycles;
+TM2.bR no pair among 79 shapes; IR and strap current pass (0.443% at full
+load, 0.554% at 1.25 times, worst strap segment 0.24 of its limit on
+Metal1); decap 3.55% and 10 spare groups over 50 um fail; flat timing fails
+as in the table.

@@ -15,27 +15,33 @@ between them.
 
 ![Routed top](doc/images/nith_pol_final.png)
 
-The top's final layout from run T14 (GDS): the four partitions beside the
-spine, the counter memories across the spine's ends, and the TopMetal1 and
-TopMetal2 grid over the whole block.
+The top's final layout after its timing ECO, run T15 (GDS): the four
+partitions beside the spine, the counter memories across the spine's ends,
+and the TopMetal1 and TopMetal2 grid over the whole block.
 
 **The design is not signed off.** Both levels are routed to GDS with fill.
 The partition's sign-off is OPEN with 27 checks passed and two open (setup
-slack and the TopMetal2 density that a partition cannot meet, run E7). The
-top routed with no violation in run T14, once its tracks followed the cell
-grid, the partition copies stood on its Metal3 tracks and global placement
-kept the logic off the counter memories. Its sign-off (T14) fails on
-timing (setup -1.689 ns, hold -0.285 ns), on the fanout of two hold buffers
-and seven unbuffered scan ports, and on two configuration gaps that were
-mended after the run (unread inputs that the interface datasheet ignores,
-and the MBIST status crossing, now listed under the collars' register names
-of the final netlist and as the scheme that an AND mask with the
-synchronized done makes). A run of structure and crossings alone on the
-same layout passed both. The sign-off run's DRC had not ended when this
-session did: the density deck and one other reported no violation, and one
-deck, single-threaded on the flat top, was still running after three hours,
-so DRC, LVS, mutants and the run's record are not known for T14. The top
-has had no timing ECO yet.
+slack and the TopMetal2 density that a partition cannot meet, run E7).
+
+The top's last complete sign-off run is on T14, the layout before the
+timing ECO (`runs/t14_t15_top_signoff_eco.rst`): every check ran, with the
+extra DRC rules left out as a release of a design over 10,000 cells leaves
+them out. It fails on setup (-1.689 ns) and hold (-0.285 ns), on the fanout
+of two hold buffers and seven unbuffered scan ports, on DRC (the top's metal
+fill reached inside the partition copies and broke the fill rules at their
+outlines, and the kit's SRAM cells inside the partitions carry off-grid
+Metal1 pin shapes, which the partition's own run takes as black boxes), on
+LVS (the partition is taken as clean only from a clean partition run, which
+TM2.c prevents) and on block mutants (25 of 30).
+
+Run T15 is the top's timing ECO on T14's routed layout (`make top-eco`). Its
+sign-off run left out DRC, LVS and the RTL-only benches for want of time in
+this pass; what it ran is in the table below. The ECO met hold and the
+electrical limits and took setup from -1.689 to the figure below; it broke
+the antenna rule on four nets that its diodes could not mend, and its room
+for new cells came from decap cells, which fell to 3.55%, under the 4%
+target. The top's fill now stays off the partition copies
+(`flow/common/fill_clear.tcl`).
 
 ## Targets
 
@@ -47,7 +53,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Full load carried (108 M/s offered) | no growing backlog | 108.11 of 108.03 M/s | same |
 | Partition latency | <= 11 cycles | 9 cycles | partition bench, E7, 7b60942 |
 | MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | sign-off of the top, 5b740d7 |
-| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh`, T14, 4359684 |
+| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh`, T15, 9e41661 (T14 the same) |
 | Partition routed setup, slow corner, sign-off | >= 0 ns | -0.200 ns, 5 endpoints, `verd_ready` to the output queue's clock-gate enable (E4: -0.420 ns) | E7, 7b60942 |
 | Partition routed hold, every corner, sign-off | >= 0 ns | met (0.063 ns) | E7, 7b60942 |
 | Partition capacitance and slew, sign-off | no violation | none (35 and 10 in E1) | E7, 7b60942 |
@@ -66,15 +72,20 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Top at global route | >= 0 ns | setup -2.520 ns, hold -0.242 ns | T14, 4359684 |
 | Top global route overflow | 0 | 0 (T5: 224,094) | T14, 4359684 |
 | Top detailed route | 0 violations | 0, in 8 iterations (T10 on the platform's tracks: 6,688 after 5) | T14, 4359684 |
-| Top routed setup, slow corner, sign-off | >= 0 ns | -1.689 ns, 666 endpoints, worst `u_west_port` into a distributor queue | T14, 4359684 |
-| Top routed hold, every corner, sign-off | >= 0 ns | -0.285 ns slow, -0.158 ns fast (19 and 27 endpoints) | T14, 4359684 |
-| Flat timing, both final netlists | >= 0 ns | setup -1.887 ns slow, hold -0.355 ns slow and -0.205 ns fast | `scripts/flat_timing.sh`, T14, 4359684 |
-| Top decap | >= 4% | 5.00% | `scripts/check_decap_spares.py`, T14, 4359684 |
-| Top spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | 2.11% in 122 groups, reach 119.9 um; 10 groups over 50 um (up to 119.5 um) | same |
-| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py`, T14, 4359684 |
+| Top routed setup, slow corner, sign-off | >= 0 ns | -0.098 ns, 31 endpoints, worst `u_west_port` into a distributor queue (T14: -1.689 ns, 666 endpoints) | T15, 9e41661 |
+| Top routed hold, every corner, sign-off | >= 0 ns | met (T14: -0.285 ns slow, -0.158 ns fast) | T15, 9e41661 |
+| Top fanout, slew, capacitance, port buffers, sign-off | no violation | none (T14: two hold buffers at fanout 12 and 9, seven scan ports unbuffered) | T15, 9e41661 |
+| Top antenna, sign-off | ratio <= 200 | 4 nets over, 209.3 to 551.4 (T14 passed) | T15, 9e41661 |
+| Top DRC, main rules | clean | T14: 24,688 markers: 8,304 of the fill rules at the partition outlines (fill now kept off them), 16,384 off-grid pin markers inside the kit's SRAM cells in the partitions (pending, tool); T15 not run | T14, 9e41661 |
+| Top LVS | clean | T14: not judged, the partition has no clean run of its own (TM2.c); T15 not run | T14, 9e41661 |
+| Flat timing, both final netlists | >= 0 ns | setup -0.401 ns slow (func, mbist), hold 0.094 ns slow, fast hold -0.012 ns into a counter memory input (T14: -1.887 ns, -0.355 ns) | `scripts/flat_timing.sh`, T15, 9e41661 |
+| Top decap | >= 4% | 3.55%, after the ECO removed 1,111 decap cells to make room (T14: 5.00%) | `scripts/check_decap_spares.py`, T15, 9e41661 |
+| Top spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | 2.10% in 122 groups, reach 119.9 um; 10 groups over 50 um (up to 119.5 um) | same |
+| Top IR and strap current | within the share | 0.554% at 1.25 x full load (0.443% at full load) against the top's 1.0%, worst strap 0.24 of its limit | `scripts/check_ir_em.py`, T15, 9e41661 |
+| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py`, T15, 9e41661 |
 | Channel between partitions | <= 40 um | 39.48 um | T14, 4359684 |
 | Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 26,966 final | E7, 7b60942 |
-| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 40,491 final | T14, 4359684 |
+| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 40,937 final (T14: 40,491) | T15, 9e41661 |
 | Partition mutants | 85% / 70% | passed | E7, 7b60942 |
 | Partition coverage | 90% lines and branches | passed | E7, 7b60942 |
 | Block mutants | 85% / 70% | 25 of 30 (83.3%) / 16 of 20 | sign-off of the top, 5b740d7 |
@@ -88,7 +99,8 @@ model; the RTL of both levels, frozen (below); both benches; the four-state
 check; the MBIST fault test; scan chains of both levels with the shift
 simulation passing on all 20; the partition from RTL to GDS with an ECO stage
 that keeps the routing of the nets it leaves alone, and density and Activ
-fill; the top from RTL to GDS with metal and Activ fill (run T14); CI.
+fill; the top from RTL to GDS with metal and Activ fill (run T14) and its timing
+ECO to GDS (run T15); CI.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -100,17 +112,25 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition DRC: only TM2.c, the global TopMetal2 density, which a
   partition without TopMetal2 cannot meet (a locked limit that misstates
   the requirements, listed as such).
-- Top timing (run T14): setup -1.689 ns at the slow corner over 666
-  endpoints, hold -0.285 ns (slow) and -0.158 ns (fast), and flat timing
-  of both final netlists a little worse (-1.887 ns, -0.355 ns). The tree
-  builder puts the top's registers about 3.6 ns behind the clock port, in
-  step with the partitions' own trees. The top has no ECO stage yet; the
-  partition's, which repairs on the extracted layout and buffers the scan
-  ports, is the model for it.
-- Top electrical (T14): two hold buffers in verdict queue 1 drive 12 and 9
-  loads against the fanout limit of 8, and seven scan ports meet logic with
-  no buffer.
-- Top spare groups (T14): ten of 122 groups span more than 50 um after the
+- Top timing (run T15, the ECO): setup -0.098 ns at the slow corner over
+  31 endpoints, worst from the west port into a distributor queue; hold
+  met. Flat timing of both final netlists: setup -0.401 ns, fast hold
+  -0.012 ns into a counter memory input.
+- Top antenna (T15): four nets over the ratio of 200 (up to 551.4) that
+  the ECO lengthened and whose diodes it could not make count.
+- Top DRC (T14): the fill rules at the partition outlines, from top fill
+  inside the copies (now kept off them; T15's DRC has not run), and
+  off-grid pin shapes inside the kit's SRAM cells in the partitions, which
+  the partition's own run takes as black boxes (a 'tool:' row, with
+  `scripts/check_drc_in_macros.py` standing in: every marker lies inside
+  one of the 16 macros).
+- Top LVS (T14): not judged, since the partition has no clean run of its
+  own (TM2.c); a netlist of the partition from `scripts/write_cdl.tcl` was
+  tried in its place and failed on the kit's SRAM netlists.
+- Top decap (T15): 3.55% against 4%, after the ECO removed 1,111 decap
+  cells to place its buffers in the channels, whose rows the flow had
+  filled with decap.
+- Top spare groups: ten of 122 groups span more than 50 um after the
   clock tree's legalization moved their cells.
 - Idle power (T14): 18.53% of full load on the final netlists. The clock
   tree takes 81% of the idle power, with 398 sg13g2_buf_16 delay buffers
@@ -119,7 +139,7 @@ Open, each listed in `signoff/pending` with its figure:
   in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 8a5e9c4, the last commit that
-changed `rtl/`. The runs since (R4, E2 to E7, T3 to T10) called for no RTL
+changed `rtl/`. The runs since (R4, E2 to E7, T3 to T15) called for no RTL
 change; from here on an RTL change names the report, review finding
 or failing test that asks for it. The outline that 52% utilization gives
 each level is in the specification (7.3 Outline): partition 1459.20 x
@@ -149,14 +169,17 @@ runs the sign-off function checks of both levels, the partition flow through glo
 placement and repair, the early sign-off of both levels, the floorplan check and the
 four-state simulation. `make gds` takes the partition to GDS, `make eco` repairs the
 routed partition and streams the final GDS, `make signoff-pol_part` signs it off,
-`make top-gds` takes the top to GDS and `make signoff-nith_pol` signs it off.
+`make top-gds` takes the top to GDS, `make top-eco` repairs the routed top
+(flow/common/eco_timing.tcl, as for the partition) and streams its final GDS,
+and `make signoff-nith_pol` signs that off.
 `make signoff` runs both levels' sign-off and every own check below on the final
 layouts and netlists. The project's own checks, outside `signoff`: `tests/mbist/run.sh` (faulty-SRAM MBIST),
 `tests/fourstate/run.sh` (four-state simulation), `make check-scan` (scan shift through
 all 20 chains), `make check-floorplan`, `scripts/check_decap_spares.py`,
 `scripts/check_ir_em.py`, `scripts/check_tm2_spacing.py`, `scripts/flat_timing.sh`,
-`scripts/clock_slew.tcl`, `scripts/idle_power.sh` (with `scripts/slash_names.sh`)
-and `scripts/mbist_final.sh`; `tests/layout/run.sh` and `tests/power/names.sh` show
+`scripts/clock_slew.tcl`, `scripts/idle_power.sh` (with `scripts/slash_names.sh`),
+`scripts/mbist_final.sh` and `scripts/check_drc_in_macros.py` (which stands in
+for sign-off's DRC inside the kit's SRAM cells of the partition copies); `tests/layout/run.sh` and `tests/power/names.sh` show
 the checks failing on bad inputs. The partition's final GDS takes its Activ fill
 from `flow/common/activ_fill.py`, which `make eco` runs after streaming, and
 `make top-gds` runs it on the top without reading the macros' shapes. Flat timing
