@@ -291,7 +291,7 @@ check-fourstate-gate: $(TOP)/1_2_yosys.v $(PART)/1_2_yosys.v
 check-mbist:
 	tests/mbist/run.sh
 
-# The chains exist from global placement on, so the placed netlists are read
+# The scan shift simulation of both levels' final netlists
 check-scan: top-scan
 
 # Layout checks of the partition's final layout, after its sign-off run

@@ -54,9 +54,6 @@ $(TOP)/6_final.odb: $(TOP)/6_final.gds
 # own that starts from the routed database and ends in a GDS, as the
 # partition's does. The extraction of the flow's final stage is scaled as
 # sign-off scales it at each corner.
-TOP_ECO         := build/nith_pol/results/$(PLATFORM)/nith_pol/eco
-TOP_ECO_REPORTS := build/nith_pol/reports/$(PLATFORM)/nith_pol/eco
-
 $(STAMPS)/top_eco.sha256: $(TOP)/6_final.gds $(STAMPS)/top_route.settings $(STAMPS)/top_eco.settings \
 	flow/common/eco_timing.tcl flow/nith_pol/grt.tcl flow/common/macro_clocks.tcl \
 	flow/common/spef_scale.py flow/nith_pol/flow.sdc flow/nith_pol/eco.sdc constraints/nith_pol/func.sdc

@@ -7,6 +7,9 @@
 # SETTINGS_*, PART, TOP and PART_CONFIG it uses.
 
 TOP_CONFIG   := flow/nith_pol/config.mk
+# The top after its timing ECO (backend.mk)
+TOP_ECO         := build/nith_pol/results/$(PLATFORM)/nith_pol/eco
+TOP_ECO_REPORTS := build/nith_pol/reports/$(PLATFORM)/nith_pol/eco
 TOP_REPORTS  := $(call reports,nith_pol)
 TOP_LOGS     := $(call logs,nith_pol)
 VIEWS        := build/pol_part_views
@@ -192,20 +195,20 @@ top-early: $(TOP)/3_place.odb $(VIEW_FILES)
 	  --out build/signoff_ci/nith_pol_placed_early
 
 # ----------------------------------------------------------------------------
-# Scan shift simulation of the placed top
+# Scan shift simulation of the final netlists
 # ----------------------------------------------------------------------------
-# The chains exist from global placement on. The simulation reads the
-# partition's final netlist and the top's latest placed one, with the lengths
-# traced from the same databases.
+# The simulation reads the partition's final netlist and the top's after its
+# timing ECO, with the lengths traced from the same databases (run T15: SCAN
+# PASS on all 20 chains; the top's placed netlist of run T8 before it).
 .PHONY: top-scan
-TOP_SCAN := $(TOP)/scan
+TOP_SCAN := $(TOP_ECO)/scan
 
 $(TOP_SCAN)/pol_part.v $(TOP_SCAN)/pol_part_lengths.txt &: $(PART_ECO)/6_final.odb tests/scan/chains.tcl
 	@mkdir -p $(@D)
 	SCAN_ODB=$< SCAN_NETLIST=$(TOP_SCAN)/pol_part.v SCAN_LENGTHS=$(TOP_SCAN)/pol_part_lengths.txt \
 	  openroad -no_splash -exit tests/scan/chains.tcl > $(TOP_SCAN)/pol_part_chains.log
 
-$(TOP_SCAN)/nith_pol.v $(TOP_SCAN)/nith_pol_lengths.txt &: $(TOP)/3_place.odb \
+$(TOP_SCAN)/nith_pol.v $(TOP_SCAN)/nith_pol_lengths.txt &: $(TOP_ECO)/6_final.odb \
 	$(TOP_SCAN)/pol_part_lengths.txt tests/scan/chains.tcl
 	SCAN_ODB=$< SCAN_NETLIST=$(TOP_SCAN)/nith_pol.v SCAN_LENGTHS=$(TOP_SCAN)/nith_pol_lengths.txt \
 	  SCAN_PART_LENGTHS=$(TOP_SCAN)/pol_part_lengths.txt \

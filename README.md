@@ -65,7 +65,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Partition spare groups | >= 1.5%, reach <= 120 um | 2.51% in 70 groups, 116.6 um | `scripts/check_decap_spares.py`, E7, 7b60942 |
 | Partition decap | >= 4% | 4.83% | same |
 | Partition IR and strap current | within the shares | 0.101% at 1.25 x full load against 0.75%, worst strap 0.19 of its limit | `scripts/check_ir_em.py`, E7, 7b60942 |
-| Scan shift, 20 chains | every chain end to end | SCAN PASS (partition E7, top placed T8) | `make check-scan`, E7 and T8 (7b60942 and 27fde2c) |
+| Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E7, top T15; 2,478 flops on the longest chain) | `make check-scan`, T15, 9e41661 |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
 | Top after clock tree | >= 0 ns | -2.845 ns (T5: -5.085 ns) | T14, 4359684 |
