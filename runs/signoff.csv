@@ -8,14 +8,14 @@ nith_pol,core_area_um2,7.53475e+06
 nith_pol,die_area_um2,7.66659e+06
 nith_pol,excepted_endpoints,18914
 nith_pol,exceptions,27
-nith_pol,hold_slack_ns,-0.284638
+nith_pol,hold_slack_ns,0.023346
 nith_pol,max_delays_ns,48.333
 nith_pol,period_ns,8.333
-nith_pol,power_mw,113.383
-nith_pol,setup_slack_ns,-1.68926
+nith_pol,power_mw,113.427
+nith_pol,setup_slack_ns,-0.098122
 nith_pol,synth_cells,27611
 nith_pol,timed_endpoints,80730
-nith_pol,wire_length_um,3.3028e+06
+nith_pol,wire_length_um,3.31807e+06
 pol_part,bench_latency_cycles,9
 pol_part,cell_area_um2,456204
 pol_part,core_area_um2,1.37077e+06

@@ -17,7 +17,27 @@ design over 10,000 cells does; on the first run they had not ended after
 three hours). The kernel stopped the run's own process for want of memory
 when two trial LVS runs (below) were started beside it, after its DRC
 decks had ended and before it printed DRC and the checks after it, so it
-has no verdict and wrote no figures. What it printed:
+has no verdict and wrote no figures. The same run was started again
+(``-D top=build/nith_pol/results/ihp-sg13g2/nith_pol/base``, since the
+configuration now reads the ECO's layout by default) and ran every check
+in 107 minutes, DRC the longest at 6,422 s; it wrote 17 figures to
+runs/signoff.csv:
+
+::
+
+    SIGNOFF FAIL nith_pol (not signed off): 24 passed; failed: drc, lvs;
+      open: mutants, slack, electrical, levels; not applicable: frozen,
+      rebuilt, faults
+    FAIL  drc          3 of 13 items passed, 6422 s
+      fail rule/M1Fil.a2: 50 of '5.18. M1Fil.a2 : Max. Metal1:filler width
+        is 5.0 um' ... (M2Fil.a2 1,726, M3Fil.a2 721, ...)
+    OPEN  levels       0 of 1 items passed: pol_part's report.json says OPEN
+    PASS  goals        1 of 1 items passed
+    N/A   record       17 figures were written to runs/signoff.csv
+
+The DRC rows of signoff/pending were written while the run was going and
+were not read by it, so its DRC shows as failed rather than open. What the
+first of the two runs printed, the same figures as the second:
 
 ::
 
@@ -41,9 +61,9 @@ has no verdict and wrote no figures. What it printed:
 DRC
 ---
 
-The decks' reports were read after the run: the main rules took 96
-minutes on one thread a deck (front end, back end, wells, density). Front
-end, wells and density had no marker. The back end had 24,688:
+The main rules took 96 minutes on one thread a deck (front end, back end,
+wells, density). Front end, wells and density had no marker. The back end
+had 24,688:
 
 =====================  =======  =============================================
 Rule                   Markers  Where
@@ -176,3 +196,11 @@ TM2.bR no pair among 79 shapes; IR and strap current pass (0.443% at full
 load, 0.554% at 1.25 times, worst strap segment 0.24 of its limit on
 Metal1); decap 3.55% and 10 spare groups over 50 um fail; flat timing fails
 as in the table.
+
+T15's figures were then written over T14's with ``signoff run
+signoff/nith_pol.toml -j 8 --only size,routing,slack,power,exceptions,
+constrained --record --out build/signoff/nith_pol_t15_record``: setup
+-0.098 ns, hold 0.023 ns, 113.43 mW and 3.318 m of wire. The other
+figures of runs/signoff.csv (the bench's, the die, the core and the cell
+area) stay those of T14's complete run, and the next complete run of T15
+records them all again.
