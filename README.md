@@ -73,7 +73,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Top global route overflow | 0 | 0 (T5: 224,094) | T14, 4359684 |
 | Top detailed route | 0 violations | 0, in 8 iterations (T10 on the platform's tracks: 6,688 after 5) | T14, 4359684 |
 | Top routed setup, slow corner, sign-off | >= 0 ns | -0.098 ns, 31 endpoints, worst `u_west_port` into a distributor queue (T14: -1.689 ns, 666 endpoints) | T15, 9e41661 |
-| Top routed hold, every corner, sign-off | >= 0 ns | met (T14: -0.285 ns slow, -0.158 ns fast) | T15, 9e41661 |
+| Top routed hold, every corner, sign-off | >= 0 ns | met, worst +0.023 ns (T14: -0.285 ns slow, -0.158 ns fast) | T15, 9e41661 |
 | Top fanout, slew, capacitance, port buffers, sign-off | no violation | none (T14: two hold buffers at fanout 12 and 9, seven scan ports unbuffered) | T15, 9e41661 |
 | Top antenna, sign-off | ratio <= 200 | 4 nets over, 209.3 to 551.4 (T14 passed) | T15, 9e41661 |
 | Top DRC, main rules | clean | T14: 24,688 markers: 8,304 of the fill rules at the partition outlines (fill now kept off them), 16,384 off-grid pin markers inside the kit's SRAM cells in the partitions (pending, tool); T15 not run | T14, 9e41661 |
