@@ -204,3 +204,10 @@ constrained --record --out build/signoff/nith_pol_t15_record``: setup
 figures of runs/signoff.csv (the bench's, the die, the core and the cell
 area) stay those of T14's complete run, and the next complete run of T15
 records them all again.
+
+Later own checks on T15: idle standard-cell power 18.54% of full load
+(15.61 of 84.18 mW; T14 18.53%); the kit's antenna deck made stricter
+(build/owncheck, 36 minutes on one thread) flags 13 gates up to a ratio of
+816.7 (T14: 9 up to 1,032), five inside partition copies near their spine
+edges, seven in the west channel and the spine beside it, one in the
+south spine.

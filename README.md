@@ -90,7 +90,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Partition coverage | 90% lines and branches | passed | E7, 7b60942 |
 | Block mutants | 85% / 70% | 25 of 30 (83.3%) / 16 of 20 | sign-off of the top, 5b740d7 |
 | Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
-| Idle power | <= 15% of full load | 18.53% (both final netlists, typical parasitics; the clock tree takes 81% of it). Before the tree: 13.51% | `scripts/idle_power.sh`, T14, 4359684 |
+| Idle power | <= 15% of full load | 18.54% (15.61 of 84.18 mW of standard-cell power, both final netlists, typical parasitics; T14: 18.53%, the clock tree 81% of it). Before the tree: 13.51% | `scripts/idle_power.sh`, T15, 9e41661 |
 
 ## Status
 
@@ -132,9 +132,11 @@ Open, each listed in `signoff/pending` with its figure:
   filled with decap.
 - Top spare groups: ten of 122 groups span more than 50 um after the
   clock tree's legalization moved their cells.
-- Idle power (T14): 18.53% of full load on the final netlists. The clock
-  tree takes 81% of the idle power, with 398 sg13g2_buf_16 delay buffers
-  that the tree builder put in for latency balancing.
+- Idle power (T15): 18.54% of full load on the final netlists. In T14 the
+  clock tree took 81% of the idle power, with 398 sg13g2_buf_16 delay
+  buffers that the tree builder put in for latency balancing.
+- Strict antenna deck (T15): 13 gates over the ratio of 200, up to 816.7,
+  five of them inside partition copies, not yet traced.
 - Block mutants 25 of 30 against the bar of 26; the survivors are explained
   in `signoff/pending`.
 
