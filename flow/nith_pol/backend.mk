@@ -34,15 +34,22 @@ $(TOP)/5_route.odb: $(STAMPS)/top_route.sha256
 # macros' shapes, the top took 42 GB and was stopped by the kernel.
 TOP_MACROS := pol_part,RM_IHPSG13_2P_512x32_c2_bm_bist
 
-$(STAMPS)/top_final.sha256: $(TOP)/5_route.odb $(STAMPS)/top_final.settings \
-	flow/nith_pol/final_report.tcl flow/common/fill.tcl flow/common/fill_clear.tcl flow/pol_part/report.tcl \
-	flow/common/activ_fill.py $(PART_ECO)/6_final.gds
-$(TOP)/6_final.gds: $(STAMPS)/top_final.sha256
-	$(top_orfs) do-final do-gds
-	grep -q '^setup_wns_slow_ns' $(TOP_REPORTS)/6_final_summary.rpt
+# The final stage's inputs and recipe, for the routed top and for its ECO.
+# $(1): arguments for the flow, $(2): the variant's reports folder
+TOP_FINAL_INPUTS := $(STAMPS)/top_final.settings flow/nith_pol/final_report.tcl flow/common/fill.tcl \
+	flow/common/fill_clear.tcl flow/pol_part/report.tcl flow/common/activ_fill.py $(PART_ECO)/6_final.gds
+
+define top_final_gds
+	$(top_orfs) $(1) do-final do-gds
+	grep -q '^setup_wns_slow_ns' $(2)/6_final_summary.rpt
 	klayout -b -r flow/common/activ_fill.py -rd gds=$@ -rd out=$(@D)/6_final_activ.gds \
-	  -rd prefix=nith_pol_activ_fill -rd macros=$(TOP_MACROS) -rd skip=macros > $(TOP_REPORTS)/activ_fill.log
+	  -rd prefix=nith_pol_activ_fill -rd macros=$(TOP_MACROS) -rd skip=macros > $(2)/activ_fill.log
 	mv $(@D)/6_final_activ.gds $@
+endef
+
+$(STAMPS)/top_final.sha256: $(TOP)/5_route.odb $(TOP_FINAL_INPUTS)
+$(TOP)/6_final.gds: $(STAMPS)/top_final.sha256
+	$(call top_final_gds,,$(TOP_REPORTS))
 
 $(TOP)/6_final.odb: $(TOP)/6_final.gds
 	test -f $@
@@ -65,15 +72,9 @@ $(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco.sha256
 	$(top_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco
 
-$(STAMPS)/top_eco_final.sha256: $(TOP_ECO)/5_route.odb $(STAMPS)/top_final.settings \
-	flow/nith_pol/final_report.tcl flow/common/fill.tcl flow/common/fill_clear.tcl flow/pol_part/report.tcl \
-	flow/common/activ_fill.py $(PART_ECO)/6_final.gds
+$(STAMPS)/top_eco_final.sha256: $(TOP_ECO)/5_route.odb $(TOP_FINAL_INPUTS)
 $(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco_final.sha256
-	$(top_orfs) FLOW_VARIANT=eco do-final do-gds
-	grep -q '^setup_wns_slow_ns' $(TOP_ECO_REPORTS)/6_final_summary.rpt
-	klayout -b -r flow/common/activ_fill.py -rd gds=$@ -rd out=$(@D)/6_final_activ.gds \
-	  -rd prefix=nith_pol_activ_fill -rd macros=$(TOP_MACROS) -rd skip=macros > $(TOP_ECO_REPORTS)/activ_fill.log
-	mv $(@D)/6_final_activ.gds $@
+	$(call top_final_gds,FLOW_VARIANT=eco,$(TOP_ECO_REPORTS))
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_final.gds
 	test -f $@
