@@ -335,90 +335,87 @@ if {[info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) ne ""} {
 
 # The scan chains are stitched after the flow buffers the ports, so a chain
 # end drives its scan_out port and its functional loads from one net (run
-# E2: scan_out[0], [2] and [3] with no buffer, sign-off's port_buffers).
-# Each such output port gets a buffer of its own, next to its pin.
-set port_master [[ord::get_db] findMaster $::env(ECO_MACRO_OUTPUT_BUFFER)]
-set core [$block getCoreArea]
-set port_buffers 0
-set output_ports [expr {[info exists ::env(ECO_OUTPUT_PORTS)] ? $::env(ECO_OUTPUT_PORTS) : "*"}]
-foreach bterm [$block getBTerms] {
+# E2: scan_out[0], [2] and [3] with no buffer, sign-off's port_buffers), and
+# scan inputs meet their flops directly (run T14: scan_in[17] to [19] at
+# the top). Each such port gets a buffer of its own, next to its pin.
+#
+# The port's own net keeps the port's name, since a netlist names a port's
+# net after the port; the logic's side takes a new name. With the names the
+# other way round, run E3 wrote each buffer's input and output as one net
+# (sign-off: 16 loops and 16 nets with fighting drivers on the constant
+# bist_status outputs).
+proc eco_port_wanted {bterm direction patterns} {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]
-      || ![string match $output_ports [$bterm getName]]} {
-    continue
+  if {[$bterm getIoType] ne $direction || $net eq "NULL" || [$net isSpecial]} {
+    return 0
   }
+  set match 0
+  foreach pattern $patterns {
+    if {[string match $pattern [$bterm getName]]} {
+      set match 1
+    }
+  }
+  if {!$match} {
+    return 0
+  }
+  # A port whose only other pin is a buffer's has one already
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
     set master [[[lindex $iterms 0] getInst] getMaster]
     if {[string match sg13g2_buf_* [$master getName]]} {
-      continue
+      return 0
     }
   }
+  return 1
+}
+
+proc eco_buffer_port {block bterm master direction} {
+  set core [$block getCoreArea]
+  set net [$bterm getNet]
   set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-  # The port's own net keeps the port's name, since a netlist names a port's
-  # net after the port; the logic's side takes a new name. With the names the
-  # other way round, run E3 wrote each buffer's input and output as one net
-  # (sign-off: 16 loops and 16 nets with fighting drivers on the constant
-  # bist_status outputs).
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   set name [string map {[ _ ] _} [$bterm getName]]
   set port_net_name [$net getName]
-  $net rename eco_port_in_$name
-  set buffer [odb::dbInst_create $block $port_master eco_port_buffer_$name]
-  set out [odb::dbNet_create $block $port_net_name]
-  [buffer_input $buffer] connect $net
-  $bterm disconnect
-  $bterm connect $out
-  [buffer_output $buffer] connect $out
+  if {$direction eq "OUTPUT"} {
+    $net rename eco_port_in_$name
+    set buffer [odb::dbInst_create $block $master eco_port_buffer_$name]
+    set port_net [odb::dbNet_create $block $port_net_name]
+    [buffer_input $buffer] connect $net
+    $bterm disconnect
+    $bterm connect $port_net
+    [buffer_output $buffer] connect $port_net
+  } else {
+    $net rename eco_port_out_$name
+    set buffer [odb::dbInst_create $block $master eco_in_buffer_$name]
+    set port_net [odb::dbNet_create $block $port_net_name]
+    $bterm disconnect
+    $bterm connect $port_net
+    [buffer_input $buffer] connect $port_net
+    [buffer_output $buffer] connect $net
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  incr port_buffers
+}
+
+set port_master [[ord::get_db] findMaster $::env(ECO_MACRO_OUTPUT_BUFFER)]
+set output_ports [expr {[info exists ::env(ECO_OUTPUT_PORTS)] ? $::env(ECO_OUTPUT_PORTS) : "*"}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[eco_port_wanted $bterm OUTPUT $output_ports]} {
+    eco_buffer_port $block $bterm $port_master OUTPUT
+    incr port_buffers
+  }
 }
 utl::info FLW 904 "Buffered $port_buffers output ports that shared a net with logic"
 
-# Scan inputs that the chains reach after the flow buffered the ports meet
-# their flops directly (run T14: scan_in[17] to [19] at the top). Each gets
-# a buffer next to its pin. The port's net keeps the port's name, and the
-# logic's side takes a new one.
 set input_ports [expr {[info exists ::env(ECO_INPUT_PORTS)] ? $::env(ECO_INPUT_PORTS) : ""}]
 set input_buffers 0
 foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
-    continue
+  if {[eco_port_wanted $bterm INPUT $input_ports]} {
+    eco_buffer_port $block $bterm $port_master INPUT
+    incr input_buffers
   }
-  set wanted 0
-  foreach pattern $input_ports {
-    if {[string match $pattern [$bterm getName]]} {
-      set wanted 1
-    }
-  }
-  if {!$wanted} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
-    set master [[[lindex $iterms 0] getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]]} {
-      continue
-    }
-  }
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-  set name [string map {[ _ ] _} [$bterm getName]]
-  set port_net_name [$net getName]
-  $net rename eco_port_out_$name
-  set buffer [odb::dbInst_create $block $port_master eco_in_buffer_$name]
-  set in [odb::dbNet_create $block $port_net_name]
-  $bterm disconnect
-  $bterm connect $in
-  [buffer_input $buffer] connect $in
-  [buffer_output $buffer] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr input_buffers
 }
 utl::info FLW 908 "Buffered $input_buffers input ports that met logic directly"
 global_connect
