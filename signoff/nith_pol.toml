@@ -16,7 +16,6 @@ views = "build/pol_part_views_tree"
 # The top after its timing ECO; -D top=...nith_pol/base reads the layout
 # before it
 top   = "build/nith_pol/results/ihp-sg13g2/nith_pol/eco"
-part_cdl = "build/pol_part/results/ihp-sg13g2/pol_part/eco/pol_part.cdl"
 
 [files]
 synth = "build/nith_pol/results/ihp-sg13g2/nith_pol/base/1_2_yosys.v"
@@ -65,14 +64,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # The partition's DRC is open on TM2.c, so LVS has no clean run of the
 # partition to take it from. Its netlist from scripts/write_cdl.tcl was
-# tried in its place (netlist = "$part_cdl") and failed, with the kit's
+# tried in its place (netlist = "$part/pol_part.cdl") and failed, with the kit's
 # SRAM macros undefined in it, and again with their netlists appended,
 # whose bit cells hold ideal resistors (runs/t14_t15_top_signoff_eco.rst).
 [[macro]]
 name    = "pol_part"
 lef     = "$views/pol_part.lef"
 gds     = "$part/6_final.gds"
-lib  = { slow = "$views/pol_part_slow.lib", typical = "$views/pol_part_typ.lib", fast = "$views/pol_part_fast.lib" }
+lib     = { slow = "$views/pol_part_slow.lib", typical = "$views/pol_part_typ.lib", fast = "$views/pol_part_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Power
