@@ -26,11 +26,7 @@ foreach file $::env(CDL_MASTERS) {
 write_cdl -include_fillers -masters $::env(CDL_MASTERS) $::env(CDL_OUT)
 
 # Every instance must have become an instance line of the netlist
-set block [ord::get_db_block]
-set expected 0
-foreach inst [$block getInsts] {
-  incr expected
-}
+set expected [llength [[ord::get_db_block] getInsts]]
 set file [open $::env(CDL_OUT)]
 set written 0
 while {[gets $file line] >= 0} {
