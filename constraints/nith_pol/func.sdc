@@ -76,6 +76,19 @@ set_input_delay  {*}$core -min 0.0          [get_ports [concat scan_en test_mode
 set_output_delay {*}$core -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0.0          [get_ports $core_scan_out]
 
+# Chains 0 to 18 enter the partitions' and the spine's scan flops at their
+# scan data pins (SCD), which a flop captures only while its scan enable
+# (SCE) is high. Every such enable comes from scan_en, which this mode holds
+# at 0, so no value on these ports is ever captured here. The partition
+# views keep their shift arcs for the scan mode, so without this exception
+# the setup check would give the port and the partition 60% of the period
+# each (run T18: -0.311 ns, scan_in[13] into u_part3/scan_in[1]). Hold stays
+# checked, and the scan mode times the same paths at the shift clock.
+# scripts/check_scan_in_loads.py proves the premise on the final netlists
+# of both levels: every load of these ports is a scan data pin whose enable
+# is driven from scan_en.
+set_false_path -setup -from [get_ports $core_scan_in]
+
 # ----------------------------------------------------------------------------
 # tck ports
 # ----------------------------------------------------------------------------

@@ -198,6 +198,11 @@ export MACRO_CLOCK_ROOT_MASTERS = pol_part
 export EDGE_CLOCK_MODULES   = u_west_port u_east_port
 export EDGE_CLOCK_PORT      = clk
 export EDGE_CLOCK_TOLERANCE = 0.05
+# Each counter memory's clock pin is fed from the tree net that clocks it
+# nearest to this lead over the mean register arrival (flow/nith_pol/cts.tcl):
+# run T18 clocked the north memory 0.75 ns after the mean, and its 96 read
+# bits failed sign-off by up to 0.29 ns
+export SRAM_CLOCK_LEAD = 0.30
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -223,9 +228,13 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # of its diodes (run T16, DPL-0036), after a route with no violation.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Decap as a share of the cell area, as in the partition
+# Decap as a share of the cell area. The ECO removes the decap next to each
+# cell that it adds (ECO_DECAP_CLEAR_UM), which took run T18 from 5.00% to
+# 3.49% (1,075 cells), and its refill stops the run (DPL-0054: insert_decap
+# refuses while decap cells are placed). The route stage therefore places
+# 6.5%, so that the same removal leaves the top above DECAP_MIN_PCT.
 export PRE_DETAIL_ROUTE_TCL    = $(PART_DIR)/decap.tcl
-export DECAP_PCT               = 5
+export DECAP_PCT               = 6.5
 export DECAP_MIN_PCT           = 4
 export FILL_CELLS              = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
@@ -278,8 +287,14 @@ export ECO_ANTENNA_MARGIN       = 40
 export ECO_DECAP_CLEAR_UM       = 20
 export ECO_MAX_DISPLACEMENT     = 600 400
 
-# Decap back up to DECAP_PCT once the repair is legal
-export ECO_DECAP_REFILL         = 1
+# No refill after the repair: insert_decap refuses while the placed decap
+# cells, which the database counts as fillers, are there (DPL-0054, run T18)
+export ECO_DECAP_REFILL         = 0
+# Latency chain stages cut above registers clocked more than this (ns) after
+# the mean, as in the partition (flow/common/clock_trim.tcl): in run T18 the
+# configuration decoder's output registers were clocked up to 0.82 ns after
+# the mean, against sign-off's 0.5 ns for registers on port paths
+export ECO_CLOCK_SPREAD         = 0.40
 
 # Edge registers' clocks balanced again on the extraction
 export ECO_EDGE_CLOCKS          = 1
