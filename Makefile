@@ -342,7 +342,7 @@ ci:
 # includes. At global placement the partition reads about four points lower.
 ci-flow:
 	$(MAKE) --no-print-directory place top-blackbox
-	$(MAKE) --no-print-directory --keep-going early check-floorplan check-fourstate \
+	$(MAKE) --no-print-directory --keep-going early check-floorplan check-fourstate check-scan-in-cases \
 	  FACTS_ODB=$(PART)/3_place.odb
 
 clean:
@@ -351,7 +351,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-.PHONY: check-fourstate check-fourstate-gate check-mbist check-scan check-layout signoff
+.PHONY: check-fourstate check-fourstate-gate check-mbist check-scan check-layout signoff check-scan-in-cases
 
 check-fourstate:
 	tests/fourstate/run.sh
@@ -361,6 +361,10 @@ check-fourstate-gate: $(TOP)/1_2_yosys.v $(PART)/1_2_yosys.v
 
 check-mbist:
 	tests/mbist/run.sh
+
+# The scan inputs' load check on small netlists, good and bad
+check-scan-in-cases:
+	tests/scan/scan_in_loads.sh
 
 # The scan shift simulation of both levels' final netlists
 check-scan: top-scan
@@ -419,9 +423,10 @@ check-flat-timing: signoff-nith_pol signoff-pol_part $(FLAT_NETLISTS)/top_6_fina
 	scripts/flat_timing.sh -t $(FLAT_NETLISTS)/top_6_final.v -p $(FLAT_NETLISTS)/part_6_final.v -c fast \
 	  -s $(call spef_of,$(TOP_SIGNOFF),fast) -q $(call spef_of,$(PART_SIGNOFF),fast) -o build/h_sta/flat_fast
 
-# MBIST and idle power on both final netlists, idle power with the typical
-# parasitics
+# The premise of the scan inputs' functional false path, MBIST and idle
+# power on both final netlists, idle power with the typical parasitics
 check-final-netlists: signoff-nith_pol signoff-pol_part
+	$(PYTHON) scripts/check_scan_in_loads.py --top $(TOP_ECO)/6_final.v --part $(PART_ECO)/6_final.v
 	scripts/mbist_final.sh -t $(TOP_ECO)/6_final.v -p $(PART_ECO)/6_final.v
 	scripts/idle_power.sh -t $(TOP_ECO)/6_final.v -p $(PART_ECO)/6_final.v \
 	  -s $(call spef_of,$(TOP_SIGNOFF),typ) -q $(call spef_of,$(PART_SIGNOFF),typ)
