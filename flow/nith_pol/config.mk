@@ -199,10 +199,16 @@ export EDGE_CLOCK_MODULES   = u_west_port u_east_port
 export EDGE_CLOCK_PORT      = clk
 export EDGE_CLOCK_TOLERANCE = 0.05
 # Each counter memory's clock pin is fed from the tree net that clocks it
-# nearest to this lead over the mean register arrival (flow/nith_pol/cts.tcl):
-# run T18 clocked the north memory 0.75 ns after the mean, and its 96 read
-# bits failed sign-off by up to 0.29 ns
-export SRAM_CLOCK_LEAD = 0.30
+# nearest to this lead over the mean register arrival (flow/nith_pol/cts.tcl;
+# a negative lead is a lag). Run T18 clocked the north memory 0.75 ns after
+# the mean: its 96 read bits failed sign-off by up to 0.29 ns, while its
+# write data met by 0.15 ns, so its clock has a window of -0.14 ns and the
+# read side, which no repair can shorten, gets it. A lead of 0.30 put that
+# memory 1.09 ns earlier at the tree (run T19, first try), and its write
+# data then read -1.04 ns at global route behind 1.45 ns of hold delay
+# cells. A lag of 0.30 (4.60 ns on T18's tree, mean 4.30) moves the north
+# memory about 0.3 ns earlier and leaves the south one (4.63 ns) where it is.
+export SRAM_CLOCK_LEAD = -0.30
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -17,8 +17,9 @@
 # clock buffer therefore takes its input from the net up its tree branch
 # whose arrival brings the SRAM pin nearest to SRAM_CLOCK_LEAD ns before the
 # mean register arrival, and no earlier, staying within the pin's own clock
-# net (it never crosses a clock gate). The SRAM's write side has about 5 ns
-# to spare, and an earlier SRAM clock only eases the hold of its inputs.
+# net (it never crosses a clock gate). An earlier SRAM clock takes its time
+# from the write data, whose path through the drop counters' adder is long
+# too (SRAM_CLOCK_LEAD in config.mk), and eases the hold of its inputs.
 proc top_mean_register_arrival {} {
   set values {}
   foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filter "is_clock == 1"] {
