@@ -136,6 +136,12 @@ at the typical corner with every gate closed, against 1.06 mW for the stock
 tree (run K0). On the routed partition of run E8, sign-off put the mean at
 2.415, 1.494 and 0.972 ns at the slow, typical and fast corners, with the
 latest register 0.516 ns after the mean at the slow corner, over the limit.
+The partition's ECO now cuts latency-chain stages above registers clocked
+more than 0.40 ns after the mean, on the extraction: on the signed-off
+partition of run E12 sign-off put the mean at 2.408, 1.491 and 0.971 ns at
+the slow, typical and fast corners, with every register on a port path
+within 0.398 ns of it (limit 0.5 ns) and a clock-pin slew of at most 83 ps
+at the typical corner (limit 150 ps).
 
 3. Partition pipeline
 =====================

@@ -48,3 +48,10 @@ foreach fill [$block getFills] {
   }
 }
 utl::info FLW 462 "Removed $removed fill shapes over [llength $boxes] blocks, kept $kept on $::env(FILL_CLEAR_LAYERS)"
+
+# The flow sources this hook after it has written the stage's database, so
+# the removal is written here. Without it the removed shapes stayed in the
+# GDS: run T18's held 71,077 top fill shapes within 1 um of the copies,
+# the number FLW-0462 had removed, and its DRC found 8,820 MnFil.a2 and
+# MnFil.c markers at the copies' edges.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
