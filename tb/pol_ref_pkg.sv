@@ -458,14 +458,29 @@ package pol_ref_pkg;
   endfunction
 
   // Flattened netlists keep the hierarchy in escaped names, with '.' or '/'
-  // between the levels, so a path is compared in one plain form
+  // between the levels, so a path is compared in one plain form. The gate-
+  // level netlists that sign-off simulates name each instance 'u_' and its
+  // own name (u_u_part3 for u_part3), so a level that starts with 'u_u_'
+  // is read without its first 'u_'; no level of the RTL starts so.
   function automatic string defect_path(input string path, input int levels);
+    string plain;
     string result;
     int    cut;
-    result = "";
+    int    start;
+    plain = "";
     for (int i = 0; i < path.len(); i++) begin
-      if (path.getc(i) == "/") result = {result, "."};
-      else if (path.getc(i) != "\\" && path.getc(i) != " ") result = {result, path.substr(i, i)};
+      if (path.getc(i) == "/") plain = {plain, "."};
+      else if (path.getc(i) != "\\" && path.getc(i) != " ") plain = {plain, path.substr(i, i)};
+    end
+    result = "";
+    start  = 0;
+    for (int i = 0; i <= plain.len(); i++) begin
+      if (i == plain.len() || plain.getc(i) == ".") begin
+        if (i - start > 4 && plain.substr(start, start + 3) == "u_u_") start += 2;
+        result = {result, plain.substr(start, i - 1)};
+        if (i < plain.len()) result = {result, "."};
+        start = i + 1;
+      end
     end
     repeat (levels) begin
       cut = -1;
