@@ -135,6 +135,20 @@ scheme = "other"
 from   = ["trst_n"]
 reason = "IEEE 1149.1 test reset, which acts on the TAP asynchronously and is not synchronized by design"
 
+# In func and mbist the setup paths from the scan inputs are false (the
+# constraints give the reason: scan_en is held at 0, so no scan flop
+# captures its scan data pin), and the crossing check then takes the 16
+# chains that enter the partitions for asynchronous inputs. Hold stays
+# timed, and the scan mode times the same paths at the shift clock.
+# scripts/check_scan_in_loads.py checks on the final netlists that every
+# load of these ports is a scan data pin with its enable from scan_en.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "scan data into the partitions' scan flops, which capture it only with scan_en high; func and mbist hold scan_en at 0"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mbist.u_tap.start"]
