@@ -14,10 +14,12 @@ finding below held for the plan, was fixed there or in the specification, and
 names the test or run that covers it. The status column names the runs in
 which that test last passed on the design, or says why the finding is still
 open. Bench tests count in the sign-off runs. In run E7 the partition's
-sign-off ran the partition bench on the RTL and on the final netlist, in run
-T14 the top's last complete sign-off ran the block bench on the RTL, and in
-run T15 the top's sign-off ran the block bench on the final netlist after the
-timing ECO. The reference model has not changed since commit 585c6a1, and its
+sign-off ran the partition bench on the RTL and on the final netlist, and
+in run T19 the top's complete sign-off ran the block bench on the RTL (16 of
+16) and on the synthesized and final netlists, where its MBIST defect test
+passed once the bench read the netlists' instance names (a run of that
+check alone on the same netlists). The status T14 or T15 names the top's
+earlier runs. The reference model has not changed since commit 585c6a1, and its
 self-check passed again at commit daa54be.
 
 1. Findings
@@ -39,19 +41,19 @@ R4   serious   BIST enables switch with traffic in flight, and an aborted run   
                leaves checkerboard words read as shares                         cycles around each switch, zero sweep on every exit             final-netlist MBIST simulation
 R5   serious   ``cfg_out_ready`` held low fills the response buffers and stops  Requests accepted only with their response space reserved       ``nith_pol_tb`` backpressure        passed, T14, T15
                every port
-R6   moderate  The reset synchronizer on a scan chain resets every register in  Synchronizer bypassed in test mode, ``trst_n`` not              Scan shift simulation of the final  passed, T15
+R6   moderate  The reset synchronizer on a scan chain resets every register in  Synchronizer bypassed in test mode, ``trst_n`` not              Scan shift simulation of the final  passed, T15, T19
                mid-shift                                                        synchronized, no chain ends on a first synchronizer stage       netlists
 R7   moderate  A zero-length frame on a zero share passes                       A share of 0 drops every frame at that level                    ``nith_pol_tb`` config,             passed, T14, T15
                                                                                                                                                 model self-check
 R8   moderate  Drops two cycles apart read a counter before the first           Reads compared with both increments in flight, newer sum wins,  ``nith_pol_tb`` counters            passed, T14, T15
                increment is written and lose a count                            clears through the same path
-R9   serious   Spare cells out of reach over back-to-back macros and behind     Strips of rows between the middle macros and behind flow bank   Spare-cell distance script at each  partition passed, E7
-               the outer macros                                                 0, rows on both sides of each counter memory, halos of at most  level                               top open, T15: 10 groups
-                                                                                10 um                                                                                               span over 50 um
+R9   serious   Spare cells out of reach over back-to-back macros and behind     Strips of rows between the middle macros and behind flow bank   Spare-cell distance script at each  passed, E12, T19
+               the outer macros                                                 0, rows on both sides of each counter memory, halos of at most  level
+                                                                                10 um
 R10  serious   Counter memories block the east partitions' pin clusters         South copies MX and R180, counter memories R270 with pins       Floorplan check script              passed, E7, T13
                                                                                 facing west (changed, see section 2)
-R11  moderate  A sweep in every frame keeps the partition's root clock gate     Sweep in one frame of 16, busy only for that frame              Idle power run against full load    open, T15: idle power
-               open with the PONs dark                                                                                                                                              18.54% against 15%
+R11  moderate  A sweep in every frame keeps the partition's root clock gate     Sweep in one frame of 16, busy only for that frame              Idle power run against full load    passed, T19
+               open with the PONs dark
 S1   serious   A level that is not charged restarts its decay at every frame,   A level that is not charged keeps rate and last while D < 2^w,  Model self-check, ``pol_part_tb``   passed, E7
                so a flow dropped at flow level every tick keeps its             and writes rate 0 and last = T once D >= 2^w                    uncharged
                subscriber's rate from decaying and starves its other flows
@@ -73,23 +75,25 @@ The statuses that rest on more than a bench are explained below.
   MBIST simulation of both final netlists passed 18 of 18 macros in 6,106
   cycles (T15).
 - For R6, the scan shift simulation of both final netlists passed on all 20
-  chains with ``test_mode`` high (T15, with the partition of E7). Both stages
+  chains with ``test_mode`` high (T15, with the partition of E7; T19, with
+  the partition of E12). Both stages
   of the reset synchronizer are scan flops on a chain, so a zero shifted
   through them would have reset the chains had the bypass failed. No chain of
   T15 ends on a synchronizer's first stage.
 - For R9, the spare-cell script finds a group within 120 um of every point at
-  both levels (116.6 um in E7, 119.9 um in T15). In T15 ten of the top's 122
-  groups span more than 50 um, up to 119.5 um, after the clock tree's repair
-  and legalization moved their cells, which the script counts as a failure.
+  both levels (117.6 um in E12, 119.8 um in T19), and no group spans more
+  than 50 um since the spares are held fixed from the spare step on (in T15
+  ten of the top's 122 groups had spanned up to 119.5 um). The same script
+  fails T19 on its decap share (3.97% against 4%), which R9 does not cover.
 - For R10, the floorplan check passed on the partition's final layout (E7),
   and the top's floorplan of run T13, on which T14 and T15 were built, passed
   its own checks with the counter memories' pins 513.72 and 514.96 um from the
   nearest partition pin cluster.
-- For R11, idle power on both final netlists is 18.54% of full load against
-  15% (T15). The clock tree holds most of it (81% in T14, with 398 delay
-  buffers from latency balancing), and the top's synthesized netlist read
-  13.51% before the tree, but no run yet shows the final layout within the
-  limit.
+- For R11, idle power on both final netlists is 12.80% of full load against
+  15% (T19, with the partition of E12), where T15's stock trees gave
+  18.54%. The trees are now built of buffers up to ``sg13g2_buf_8`` with
+  ``sg13g2_buf_2`` latency chains, and the gated branches close with the
+  PONs dark.
 - For S3, the faulty-SRAM test has no recorded run since the collars changed
   in commits bce5193 and 8a5e9c4, so its status is still that of 585c6a1.
 

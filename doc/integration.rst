@@ -9,16 +9,17 @@ Nith-POL integration notes
 
 Nith-POL is delivered to the chip as one hard block, ``nith_pol``, built in
 IHP SG13G2 for 120 MHz around four copies of the hardened partition
-``pol_part`` and two counter memories. **The block is not signed off.** Its
-best layouts are run T15 (the top after its timing ECO) and run E7 (the
-partition after its ECO), and the items still open are listed in section 9.
-The figures below are taken from that pair, since T15 was built on E7's
-views. The partition's later run E12 (``runs/e10_e11_t18_closure.rst``)
-is signed off (SIGNOFF PASS), but no top has been finished on its views yet,
-so this document does not take figures from it.
-Every measured figure below names the run it was taken from. Figures marked
-as estimates rest on the partition's timing models or on the typical corner
-alone (section 8.2).
+``pol_part`` and two counter memories. Its figures are taken from run T19
+of the top, built by make at commit 911de91 on the views of the partition
+run E12, and from E12 itself. The partition is signed off, and E12's
+sign-off run gives SIGNOFF PASS.
+
+**The block is not signed off.** The complete sign-off run of T19 misses
+setup by 0.237 ns at the slow corner in ``func`` and ``mbist``, and the
+top's decap share is 3.97% against 4%. These items are listed in section
+9. DRC and LVS of T19 are clean. Every measured figure below names the run
+it was taken from. Figures marked as estimates rest on the partition's
+timing models or on the typical corner alone (section 8.2).
 
 1. Outline and pins
 ===================
@@ -27,7 +28,7 @@ alone (section 8.2).
 -----------
 
 The block is a rectangle with its origin at the south-west corner of the
-die. The outline and the placement of its macros in run T15 are listed
+die. The outline and the placement of its macros in run T19 are listed
 below.
 
 =====================  ===========  ====================  ====================
@@ -44,14 +45,15 @@ Counter memory 1       MX           1565.28, 39.02        2250.77, 258.79
 =====================  ===========  ====================  ====================
 
 The block holds wiring, grid or fill on every metal layer up to TopMetal2
-(T15), so the chip routes nothing across it.
+(T19), so the chip routes nothing across it.
 
 1.2 Pins
 --------
 
-Signal pins lie on all four edges, as listed below for run T15. West and
+Signal pins lie on all four edges, as listed below for run T19. West and
 east pins are 0.72 x 0.20 um on a 0.42 um pitch, and north and south pins
-0.20 x 0.72 um on a 0.48 um pitch.
+0.20 x 0.72 um on a 0.48 um pitch. Spans and positions are given at the pin
+centres, as in the pin-order file.
 
 =====  ==================================================  ====  ==================  ==========================================
 Edge   Ports                                               Pins  Layer               Span (um)
@@ -59,9 +61,9 @@ Edge   Ports                                               Pins  Layer          
 West   ``desc_*``, ``cfg_in_*``, ``cfg_out_*``             112   Metal3 (94),        y 984.90 to 1023.96
                                                                  Metal5 (18)
 East   ``verd_*``                                          34    Metal3              y 993.72 to 1015.14
-North  ``clk``, ``rst_n``, scan ports of chains 0 to 7     18    Metal2              x 1469.66 to 1473.02, 2256.38 to 2347.58
-South  ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,     31    Metal2              x 1469.18 to 1481.66, 1557.02 to 1560.38,
-       ``scan_en``, ``test_mode``, scan ports of chains                              2343.74 to 2347.10
+North  ``clk``, ``rst_n``, scan ports of chains 0 to 7     18    Metal2              x 1469.76 to 1473.12, 2256.48 to 2347.68
+South  ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,     31    Metal2              x 1469.28 to 1481.76, 1557.12 to 1560.48,
+       ``scan_en``, ``test_mode``, scan ports of chains                              2343.84 to 2347.20
        8 to 19
 =====  ==================================================  ====  ==================  ==========================================
 
@@ -82,7 +84,7 @@ hand-off gives the position of each pin.
 VDD and VSS each enter at six TopMetal2 taps, three on the north edge and
 three on the south edge of the spine. Each tap is a 10 x 10 um square on the
 rail's outermost TopMetal2 strap, and the sign-off run feeds the rails at
-the same points. The tap centres in run T15 are listed below.
+the same points. The tap centres in run T19 are listed below.
 
 =====  ======  ============================  ========
 Rail   Edge    Centres, x (um)               y (um)
@@ -96,7 +98,7 @@ VSS    north   1609.28, 1909.28, 2209.28     1966.72
 TopMetal2 is the kit's top layer, so the chip's supply reaches the taps on
 TopMetal2 from the north and south die edges. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for over 50 um (TM2.bR).
-The block's own TopMetal2 has no such pair (T15), and the chip's straps at
+The block's own TopMetal2 has no such pair (T19), and the chip's straps at
 the taps must meet the same rule.
 
 2.2 Current and drop
@@ -110,28 +112,30 @@ nominal supply at its taps, and the drop in the chip's grid up to the taps
 needs a budget of the chip's own.
 
 The figures below are estimates. Power is computed at the typical corner
-(1.20 V, 25 C) only, and each partition copy enters the top's figure with
-the power of its own run (21.65 mW, E7) rather than with the block's
-workload.
+(1.20 V, 25 C) only, and each partition copy enters T19's figure with the
+power of its own run (17.24 mW, E12) rather than with the block's workload.
+The standard-cell row comes instead from the idle and full-load runs of both
+final netlists with typical parasitics.
 
 ==============================================  ================================  =======
 Item                                            Figure                            Run
 ==============================================  ================================  =======
-Power at sign-off's workload, taken as full     113.43 mW, of which 89.97 mW in   T15
+Power at sign-off's workload, taken as full     89.87 mW, of which 72.30 mW in    T19
 load                                            the macros
-Supply current per rail                         94.5 mA                           T15
+Supply current per rail, at 1.20 V              74.9 mA                           T19
 Current through one tap                         14.2 to 17.3 mA                   T15
-Standard-cell power, idle and full load         15.61 and 84.18 mW                T15
-Static drop of the top, full load               0.443% (5.32 mV)                  T15
-Static drop of the top, 1.25 x full load        0.554%, limit 1.25%               T15
-Static drop of the partition, full load         0.081% (0.97 mV)                  E7
-Static drop of the partition, 1.25 x full load  0.101%, limit 0.75%               E7
-Worst strap current at 1.25 x full load         0.24 of the DC limit (top),       T15, E7
-                                                0.19 (partition)
+Standard-cell power, idle and full load         7.56 and 59.03 mW                 T19
+Static drop of the top, full load               0.331% (3.98 mV)                  T19
+Static drop of the top, 1.25 x full load        0.414%, limit 1.25%               T19
+Static drop of the partition, full load         0.076% (0.91 mV)                  E12
+Static drop of the partition, 1.25 x full load  0.095%, limit 0.75%               E12
+Worst strap current at 1.25 x full load         0.14 of the DC limit (top),       T19, E12
+                                                0.10 (partition)
 ==============================================  ================================  =======
 
 The current through each tap is read from the sign-off's drop solution of
-T15, whose six taps on each rail carry 94.5 mA together.
+T15, whose six taps on each rail carried 94.5 mA together. T19's taps were
+not read out.
 
 3. Clocks
 =========
@@ -141,9 +145,9 @@ The block has two clocks, asynchronous to each other, as listed below.
 =======  ========================  ==========  ======================
 Clock    Port                      Period      Modes
 =======  ========================  ==========  ======================
-``clk``  north edge, x 2343.74 um  8.333 ns    ``func``, ``mbist``
+``clk``  north edge, x 2343.84 um  8.333 ns    ``func``, ``mbist``
 ``clk``                            40 ns       ``scan``
-``tck``  south edge, x 1558.94 um  50 ns       every mode
+``tck``  south edge, x 1559.04 um  50 ns       every mode
 =======  ========================  ==========  ======================
 
 Insertion delay is taken here as the mean clock arrival at the registers,
@@ -156,17 +160,18 @@ Clock (ns)                              Slow         Typical      Fast         R
                                         1.08 V,      1.20 V,      1.32 V,
                                         125 C        25 C         -40 C
 ======================================  ===========  ===========  ===========  ======
-``clk``, block                          3.385        2.186        1.509        T15
-``tck``, block                          1.930        1.223        0.828        T15
-``clk``, partition from its own pin     2.537        1.611        1.089        E7
+``clk``, block                          3.857        2.408        1.596        T19
+``tck``, block                          1.949        1.207        0.798        T19
+``clk``, partition from its own pin     2.408        1.491        0.971        E12
 ======================================  ===========  ===========  ===========  ======
 
 The chip's registers on the block's ports should see their clock edge when
-the block's registers do, 3.385 ns after the edge at the ``clk`` pin at the
+the block's registers do, 3.857 ns after the edge at the ``clk`` pin at the
 slow corner. Any difference comes off the setup budget on one side of the
 port and the hold margin on the other. The clock skew over the block is
-0.772 ns, the port registers stand within 0.395 ns of the mean arrival, and
-the clock-pin slew is 89.4 ps at the typical corner (all T15). The load
+1.404 ns, the port registers stand within 0.491 ns of the mean arrival in
+``func`` at the slow corner, and the clock-pin slew is 106.9 ps at the
+typical corner (all T19). The load
 that the ``clk`` and ``tck`` pins put on the chip's tree is not measured.
 
 4. Resets
@@ -226,6 +231,12 @@ early and late, in every mode. ``func`` and ``mbist`` hold ``scan_en`` and
 which changes on the falling edge, at the rising edge. ``rst_n`` and
 ``trst_n`` have no budget (section 4).
 
+In ``func`` and ``mbist`` the setup paths from ``scan_in[0]`` to
+``scan_in[18]`` are false. Every load of these ports is a scan data pin
+whose enable is driven from ``scan_en``, which both modes hold at 0, so no
+value on them is captured there. Their hold is still timed, and ``scan``
+times the same paths at the shift clock.
+
 6. Test access
 ==============
 
@@ -273,7 +284,7 @@ datasheet, section 8.3). A run is made as follows.
 
 A run with a drain, from the release of a held ``verd_ready`` to the end of
 the zero sweep, took 6,105 ``clk`` cycles in the block bench on the RTL
-(T14) and 6,106 on both final netlists (T15), against the limit of 50,000.
+(T14) and 6,106 on both final netlists (T19), against the limit of 50,000.
 At 120 MHz that is 50.9 us, plus the TAP accesses at the tester's ``tck``.
 A test reset or Test-Logic-Reset aborts a run, and done then stays 0.
 
@@ -328,7 +339,7 @@ Macro m     Instance                              Cell
 reset synchronizer, and ``scan_en`` high shifts the chains. Chains 0 to 18
 shift on ``clk`` at 40 ns and chain 19 on ``tck``, with ``rst_n`` and
 ``trst_n`` held high. The chain lengths traced through the final databases
-(T15, with the partitions of E7) are listed below.
+(T19, with the partitions of E12) are listed below.
 
 =================================  ===============================  ==========================  ======
 Chains                             Registers                        Shift cycles                Clock
@@ -339,11 +350,11 @@ Chains                             Registers                        Shift cycles
                                                                     on the falling edge)
 =================================  ===============================  ==========================  ======
 
-The chains hold 17,913 flops, 7,765 in the top and 2,537 in each partition.
-The shift simulation of both final netlists passed on all 20 chains with
-320 pattern bits each (T15). Loading the longest chain takes 2,478 shift
-cycles, 99.1 us at 25 MHz. No test patterns beyond the shift test have been
-made.
+The chains hold 17,913 flops, 7,765 in the top and 2,537 in each partition
+(T19, E12). The shift simulation of both final netlists passed on all 20
+chains with 320 pattern bits each (T19). Loading the longest chain takes
+2,478 shift cycles, 99.1 us at 25 MHz. No test patterns beyond the shift
+test have been made.
 
 7. Spare cells
 ==============
@@ -363,29 +374,28 @@ sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1                          dont_touch
 sg13g2_tielo                                                 3       Drives the inputs above
 ===========================================================  ======  ========================
 
-The block holds 402 groups, 122 in the top (T15) and 70 in each partition
-copy (E7). Their centres are listed below by region, the partition's in its
+The block holds 402 groups, 122 in the top (T19) and 70 in each partition
+copy (E12). Their centres are listed below by region, the partition's in its
 own coordinates as drawn (R0).
 
 ==============================================  ======  ===========================================
 Region                                          Groups  Centres (um)
 ==============================================  ======  ===========================================
-Spine, between the counter memories             74      x 1530 to 2285, y 272 to 1735
+Spine, between the counter memories             74      x 1540 to 2290, y 272 to 1735
 North end, over and beside counter memory 0     11      x 1544 to 2274, y 1778 to 1979
 South end, over and beside counter memory 1     13      x 1544 to 2274, y 28 to 221
 West channel                                    12      x 20 to 1418, y 996 to 1011
 East channel                                    12      x 2388 to 3768, y 996 to 1011
-Partition, over and beside the macros           35      x 20 to 666, y 91 to 954
-Partition, logic                                35      x 803 to 1381, y 66 to 894
+Partition, over and beside the macros           35      x 20 to 667, y 91 to 954
+Partition, logic                                35      x 800 to 1381, y 66 to 894
 ==============================================  ======  ===========================================
 
 Every point of the core lies within 120 um of a group's outline, at worst
-119.9 um in the top outside the partition copies (T15) and 116.6 um in the
-partition (E7). Spares take 2.10% of the top's cell area (T15) and 2.51% of
-the partition's (E7). Ten of the top's groups span more than 50 um, up to
-119.5 um, because the clock tree's repair and legalization moved their cells
-(T14, T15). The exact position of every spare cell is held in the final
-databases of T15 and E7.
+119.8 um in the top outside the partition copies (T19) and 117.6 um in the
+partition (E12). Spares take 2.23% of the top's cell area (T19) and 2.67% of
+the partition's (E12). No group spans more than 50 um, the widest being
+37.9 um in the top (T19) and 34.6 um in the partition (E12). The exact
+position of every spare cell is held in the final databases of T19 and E12.
 
 8. Hand-off views
 =================
@@ -393,8 +403,8 @@ databases of T15 and E7.
 8.1 Views
 ---------
 
-``make handoff`` builds the views below from the final layouts of T15 and
-E7.
+``make handoff`` builds the views below from the final layouts of T19 and
+E12, and its completeness check passes at both levels.
 
 ==================  =================================================================
 View                Content
@@ -412,8 +422,8 @@ Pin order           Edge, order and position of every port
 
 The set leaves out the following:
 
-- A DRC and LVS verdict on the final layout. T15's DRC and LVS have not
-  run, and T14's failed (section 9).
+- A signed-off verdict on the final layout, since the sign-off of T19 has
+  not passed (section 9).
 - The placed databases, which hold the position of each spare cell.
 - Any test pattern beyond the scan shift test.
 - A current map of the grid, for which section 2.2 stands in.
@@ -423,51 +433,50 @@ The set leaves out the following:
 
 The figures below rest on an abstract or on one corner, and are estimates.
 
-- The top's slack (T15: setup -0.098 ns, hold +0.023 ns) is timed through
-  the partition's timing models, which were written from E7's nominal
+- The top's slack (T19: setup -0.237 ns, hold met) is timed through the
+  partition's timing models, which were written from E12's nominal
   extraction at every corner, and any timing view written from the top
-  rests on the same models. Flat timing of both final netlists gives setup
-  -0.401 ns at the slow corner and hold -0.012 ns at the fast corner (T15).
+  rests on the same models. Flat timing of both final netlists gives the
+  same setup of -0.237 ns at the slow corner and hold +0.041 ns at the fast
+  corner (T19).
 - Power, supply current and static drop (section 2.2) are computed at the
   typical corner only, with each partition copy at its own run's power.
-- Idle power (18.54% of full load, T15) uses the typical parasitics.
-- The partition's DRC (E7) takes the kit's SRAM cells as black boxes and
+- Idle power (12.80% of full load, T19) uses the typical parasitics.
+- The partition's DRC (E12) takes the kit's SRAM cells as black boxes and
   holds no result inside them.
 
 9. Open items
 =============
 
-The block is not signed off. The items that the sign-off's pending list
-holds are listed below, each with its figure.
+The block is not signed off. The items that stand between T19 and sign-off
+are listed below, each with its figure.
 
-=========================  ===============================================================  ======
-Item                       State                                                            Run
-=========================  ===============================================================  ======
-Partition setup            -0.200 ns at the slow corner over 5 endpoints, worst             E7
-                           ``verd_ready`` into the output queue's clock-gate enable
-Top setup                  -0.098 ns at the slow corner over 31 endpoints, worst            T15
-                           ``u_west_port`` into a distributor queue, with hold met
-                           (estimate, section 8.2)
-Flat timing                Setup -0.401 ns at the slow corner, hold -0.012 ns at the        T15
-                           fast corner into a counter memory input
-Top antenna                4 nets on Metal3 over the ratio of 200 (209.3 to 551.4)          T15
-Stricter antenna deck      13 gates up to a ratio of 816.7, not yet traced                  T15
-Top DRC, fill rules        8,304 fill markers at the partition outlines. The top's fill     T14
-                           is now kept off the copies, which DRC has not checked yet
-Top DRC, SRAM pin shapes   16,384 off-grid Metal1 pin markers, all inside the 16 SRAM       T14
-                           cells of the copies, listed as a limit of the sign-off tool
-                           with an own check in its place
-Top LVS                    Not judged, since the partition has no clean sign-off run for    T14
-                           the top to take it from
-Top decap                  3.55% against 4%                                                 T15
-Top spare groups           10 of 122 groups span more than 50 um                            T15
-Idle power                 18.54% of full load against 15%                                  T15
-Block mutants              25 of 30 caught against 26                                       T14
-=========================  ===============================================================  ======
+======================  ===============================================================  ======
+Item                    State                                                            Run
+======================  ===============================================================  ======
+Top setup               -0.237 ns at the slow corner in ``func`` and ``mbist`` over 83   T19
+                        endpoints (7.709 ns in all), with hold met. Every endpoint is a
+                        ``u_merge/u_order_queue/slot[*]`` register fed from
+                        ``u_west_port/head_word`` through ``u_intake``, and their clock
+                        gates clock them 0.96 ns before the west-edge register
+Flat timing             Setup -0.237 ns at the slow corner in ``func`` and ``mbist`` on  T19
+                        the same paths, and +3.674 ns in ``scan``. Recovery from the
+                        top's reset synchronizer into one partition's collar
+                        registers misses by 0.12 ns, which the top's sign-off through
+                        the partition's view does not see. The fast corner passes in
+                        every mode, with hold +0.041 ns
+Top decap               3.97% against 4%                                                 T19
+Stricter antenna deck   Not run on T19. T15 had 13 gates up to a ratio of 816.7, not     T15
+                        traced
+======================  ===============================================================  ======
 
-Beyond these rows, T15 has no complete sign-off run. Its run left out DRC,
-LVS, the benches, coverage and mutants. The partition's density rules are
-now judged at the block (commit daa54be), but the partition's sign-off has
-not run again since, so its DRC stands open from E7 and the top's LVS still
-has no clean partition run to take it from. The IDCODE manufacturer field
-is still 0 (section 6.1).
+T19's other checks pass, among them DRC, LVS, levels, antenna,
+electrical, clocks, routing, static drop and power. The crossing check and
+the gate-level simulation passed in later runs of those checks alone, once
+the scan inputs' crossing was listed with its reason and the bench read the
+gate-level netlists' instance names. The own checks of T19 pass on both final netlists for MBIST
+(6,106 cycles, 18 of 18 macros) and scan shift (all 20 chains), and on the
+top for idle power (12.80% of full load against 15%), spare cells and
+TopMetal2 spacing. The partition's sign-off (E12) passes every check, with
+setup +0.102 ns and hold +0.072 ns, and the top's LVS takes the partition's
+inside from it. The IDCODE manufacturer field is still 0 (section 6.1).

@@ -128,6 +128,11 @@ Top        Spine registers, mean           partition   matched to the partitions
                                            pin + 1.6   every partition port is registered
 Top        Edge registers                  spine mean  moved up the spine's tree after it is built
                                                        when they come out late
+Top        Counter memory clock pins       spine mean  each fed from the net up its branch nearest
+                                           + 0.3 at    that lag, since the read path (clock to
+                                           most        output 6.99 ns at the slow corner) and the
+                                                       write data through the drop counters' adder
+                                                       share a window of a few tenths of a ns
 =========  ==============================  ==========  ============================================
 
 The partition's figures were measured on its tree in run K5 with placement

@@ -22,14 +22,14 @@ read again from its final database and sign-off's slow extraction in an own
 STA session (``report_checks -format end -slack_max 0``), fall into four
 groups:
 
-==========================================================  =========  =============
-Endpoints                                                   Count      Worst (ns)
-==========================================================  =========  =============
-``u_partN/scan_in[1]`` (from ``scan_in[13]``, ``[5]``, ...)  4          -0.311
-``u_mem1_a_collar/bist_din[*]`` (north memory, port A)      32         -0.285
-``u_drop_counters/memory_1_data[*]``                        32         -0.16
-``u_mem1_b_collar/bist_din[*]`` (north memory, port B)      32         -0.11
-==========================================================  =========  =============
+=====================================================================  =====  ==========
+Endpoints                                                              Count  Worst (ns)
+=====================================================================  =====  ==========
+``u_partN/scan_in[1]`` (from ``scan_in[13]``, ``[5]`` and two more)    4      -0.311
+``u_mem1_a_collar/bist_din[*]`` (north memory, port A)                 32     -0.285
+``u_drop_counters/memory_1_data[*]``                                   32     -0.16
+``u_mem1_b_collar/bist_din[*]`` (north memory, port B)                 32     -0.11
+=====================================================================  =====  ==========
 
 - The scan inputs of chains 0 to 15 run straight into the partitions. The
   top gives each port 60% of the period outside and the partition's own
@@ -119,3 +119,125 @@ The worst path at global route is the drop counters' ``sweeping`` register
 into an MBIST clock gate's enable, through two hold delay cells (1.48 ns)
 and a chain of ``sg13g2_buf_1`` fanout buffers, which the ECO's repair on
 the extraction is left to resize.
+
+5. The ECO
+==========
+
+From the ECO's log (``5_4_eco.log``)::
+
+    [INFO FLW-0901] Before repair slow: setup -1.377 ns, hold -0.360 ns
+    [INFO FLW-0901] Edge clocks balanced slow: setup -1.799 ns, hold -0.476 ns
+    [INFO FLW-0731] Before the chain cuts: mean clock arrival 4.032 ns over 7434 registers,
+                    latest +0.887 ns (u_cfg_decoder/response_index[1]), earliest -0.892 ns
+    [INFO FLW-0734] Cut 9 latency chain stages (...) above 1136 register clock pins
+    [INFO FLW-0731] After the chain cuts: mean clock arrival 4.013 ns over 7434 registers,
+                    latest +0.428 ns (u_counter_mem/u_mem0_b_collar/bist_din[9]), earliest -0.873 ns
+    [INFO FLW-0911] Removed 1428 decap cells within 20 um of 395 added cells
+    [INFO FLW-0901] After repair slow: setup -0.039 ns, hold 0.052 ns
+    [INFO FLW-0902] 3320 nets changed or new after the repair are routed again
+    [INFO FLW-0905] Antenna round 1: 157 diodes added by the repair
+    [INFO FLW-0911] Removed 449 decap cells within 20 um of 552 added cells
+    [INFO FLW-0905] Antenna round 2: 12 nets over the limit, 15 diodes added
+    [INFO FLW-0916] Antenna round 3: no net over the limit
+
+The latency chain cuts, new at the top, took the configuration decoder's
+registers from 0.887 to under 0.43 ns after the mean. The repair ended at
+-0.039 ns on its own estimate, short of its 0.30 ns margin, and it cleared
+1,877 decap cells to make room. The flow's final report on the nominal
+extraction read setup and hold met, with decap at 3.97% of the cell area.
+The final stage's fill removal now reaches the GDS: a probe of T19's GDS
+found no top fill shape on Metal1 to Metal5 within 1 um of a partition copy,
+where T18's held 71,077.
+
+6. Sign-off of T19
+==================
+
+``signoff run signoff/nith_pol.toml -j 8 --record`` on T19's final
+database and GDS took 5,371 s to its last check (DRC); the figures went to
+``runs/signoff.csv``. The tool's lines are in
+``runs/excerpts/nith_pol_t19_signoff.txt``. Its verdict was SIGNOFF FAIL
+with 23 checks passed, and the items behind it are listed below.
+
+- slack: setup -0.237 ns in func and mbist over 83 endpoints, all
+  order-queue slots fed from ``u_west_port/head_word``. It stays open in
+  the pending row.
+- crossings: the 16 scan inputs that enter the partitions were taken for
+  asynchronous inputs once their functional setup was false. An entry with
+  its reason is added, and ``--only crossings`` then passes.
+- gatesim: the bench's defect test found no macro named in its plusarg on
+  the netlists, whose flattening names each instance ``u_`` and its own
+  name (``u_u_part3``). The bench reads such a level back without the
+  first ``u_``, and ``--only gatesim`` then passes 24 of 24.
+- antenna, drc, lvs and levels: nothing failed under their pending rows
+  (T15's antenna nets, the fill markers, the off-grid pins inside the
+  SRAMs, the partition's LVS and the levels premise). The rows are
+  removed, and ``--only levels`` then passes.
+
+DRC found no marker on any deck. The main deck ran in 674 s, against 4,899 s
+on T18, because the partition's GDS is now the one that its own sign-off
+passed, so the tool takes each copy as a black box. T18 carried E10's
+partition and was checked inside it, where the kit's SRAM cells gave the
+16,384 off-grid pin markers. LVS passed with the partition taken from its
+own run.
+
+The figures below are from the report (``report.json``).
+
+=====================================  ================================
+Figure                                 T19
+=====================================  ================================
+Setup, slow corner (func, mbist)       -0.237 ns
+Hold, every corner                     +0.041 ns (fast)
+Port skew, func (limit 0.5 ns)         0.491 ns slow, 0.292 typ, 0.206 fast
+Clock-pin slew, typical                106.9 ps (limit 150)
+Mean clock arrival, clk                3.857 / 2.408 / 1.596 ns
+Power, sign-off workload               89.87 mW (macros 72.30 mW)
+Static drop                            0.331% (3.98 mV)
+Placed cells, top                      41,298
+=====================================  ================================
+
+The two later runs (``--only gatesim`` on a copy of the repository with
+the bench's change, and ``--only crossings,levels,lock`` with the crossing
+entry and the pending rows as committed) are in the same excerpt. The full
+run was not repeated, so its verdict stands as above.
+
+7. Own checks on T19's final layout
+===================================
+
+Each was run by the command of its make rule, by hand, since the top's
+final stage had changed in the meantime (``fill_clear.tcl``) and make would
+first have rerun the top's base final stage and its ECO.
+
+===================================  ==========================================================  ======
+Check                                Result                                                      Passes
+===================================  ==========================================================  ======
+``check_scan_in_loads.py``           19 ports, 19 scan data pins, 16 through partition inputs    yes
+MBIST on both final netlists         18 of 18 macros, 6,106 cycles                               yes
+Scan shift, both final netlists      SCAN PASS on 20 chains, longest 2,478 flops                 yes
+Four-state, gate level               PASS                                                        yes
+``check_decap_spares.py``            decap 3.97% (limit 4%); spares 2.23% in 122 groups,         no
+                                     reach 119.8 um, none over 50 um
+``check_ir_em.py``                   0.331% at full load, 0.414% at 1.25 x; worst share of a     yes
+                                     limit 0.14 (Metal1)
+``check_tm2_spacing.py``             79 merged TopMetal2 shapes, no pair                         yes
+Idle power, both final netlists      12.80% of full load (limit 15%)                             yes
+Flat timing, slow                    func and mbist -0.237 ns, scan +3.674 ns, hold 0.061 ns     no
+Flat timing, fast                    every mode passes, hold 0.041 ns                            yes
+===================================  ==========================================================  ======
+
+Flat timing agrees with sign-off on the worst path, so the partition views
+are no longer optimistic there. Its second failing group, recovery into the
+partition's collar and window registers from the top's reset synchronizer
+(-0.12 ns, u_part3), is not seen by sign-off, which times the partition
+from its view. The stricter antenna deck was started on T19's GDS and had
+not ended when this record was written.
+
+8. What is left
+===============
+
+The order-queue paths need about 0.24 ns. The ECO's repair stopped at
+-0.039 ns on its estimate and the reroute lost the rest, as in the
+partition's first round, which a second round on the first round's
+extraction closed (E11). The same round at the top is the next run. The
+decap share needs 0.03 points more, which a second round would also take
+from its own clearance unless the refill places decap without
+``insert_decap``.

@@ -15,7 +15,8 @@ edge and the logic bands between them.
 
 ![Routed top](doc/images/nith_pol_final.png)
 
-The top's final layout after its timing ECO, run T15 (GDS): the four
+The top's final layout after its timing ECO, run T19 (GDS), built by make
+at commit 911de91 on the views of the signed-off partition E12: the four
 partitions beside the spine, the counter memories across the spine's ends,
 and the TopMetal1 and TopMetal2 grid over the whole block.
 
@@ -25,29 +26,30 @@ clock wire (run E12, commit e58eea8), gave SIGNOFF PASS with 30 checks
 passed: setup +0.102 ns, hold +0.072 ns, clock port skew 0.398 ns (limit
 0.5), electrical, DRC and LVS clean, 17.24 mW
 (`runs/e10_e11_t18_closure.rst`, `runs/excerpts/pol_part_e12_signoff.txt`).
-Its second ECO round (run E11) had left the clock port's net in two pieces
-with no router violation; the flow now gives that net back its first-round
-wire (`flow/common/keep_wires.tcl`), and its final stage stops on the
-extraction warning that names such a wire. The top is not signed off: it
-has not been built on E12's views.
 
-The latency chain cuts of `flow/common/clock_trim.tcl`, made in the ECO on
-the extraction, took the partition's latest register from 0.531 ns after
-the mean clock arrival to 0.375 ns (E10), and the setup miss of E8 is gone
-with them.
-
-The top's run T18 was built by make from its tree on E10's views (commit
-6a96110; its ECO by the recipe's commands at fa4b59a): setup
--0.473 ns after the tree (T16: -1.203 ns), -1.224 ns at global route without
-overflow, and a clean detailed route in five iterations. Its ECO stopped at
-the decap refill (DPL-0054, the kit's decap cells count as fillers) and was
-run again by hand without the refill. A sign-off run of T18 limited to
-slack, clocks, electrical and antenna read setup -0.311 ns (worst a scan
-input into a partition in the functional mode), port skew 0.819 ns, one
-clock buffer at fanout 16, and antenna passing. The top's last sign-off figures are
-T14's complete run and T15's run without DRC, LVS and the RTL benches
-(`runs/t14_t15_top_signoff_eco.rst`); they are in the table below with their
-runs.
+The top's run T19 (`runs/t19_top_closure.rst`) is the first top built by
+make on E12's views, from its synthesis to its ECO's GDS, and the first
+with a complete sign-off run since T14 (`signoff run -j 8 --record`, 5,371
+s; excerpt in `runs/excerpts/nith_pol_t19_signoff.txt`). What T18's
+sign-off had missed is mended at its causes: the north counter memory's
+clock now comes from a tree net 0.27 ns earlier (its read bits had failed
+by 0.29 ns), the scan inputs' setup into the partitions is false in the
+functional and MBIST modes, whose premise `scripts/check_scan_in_loads.py`
+checks on the final netlists, the clock buffer at fanout 16 has a twin,
+and the top's fill is kept off the partition copies in the GDS too (T18's
+GDS had kept all 71,077 shapes that the flow had removed from its
+database, and 8,820 fill markers at the copies' edges). On T19, DRC and
+LVS are clean, electrical, clocks (functional port skew 0.491 ns against
+0.5), antenna, IR and the constraint checks pass, and hold is met. The
+block still misses setup by 0.237 ns at the slow corner on 83 endpoints,
+all slot registers of the merge's order queue fed from the west edge
+register through the intake, whose clock gates clock them 0.96 ns before
+that register, and the top's decap is 3.97% against 4%. The full run's
+verdict was SIGNOFF FAIL, also on three items that later `--only` runs
+show passing after their causes were mended (the scan inputs' crossing
+entry, the bench's macro names on gate-level netlists, and four pending
+rows under which nothing failed any more). The items still open are in
+`signoff/pending` and the table below.
 
 ## Targets
 
@@ -59,7 +61,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Full load carried (108 M/s offered) | no growing backlog | 108.11 of 108.03 M/s | same |
 | Partition latency | <= 11 cycles | 9 cycles | partition bench, E12, e58eea8 |
 | MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | sign-off of the top, 5b740d7 |
-| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh`, T15, 9e41661 (T14 the same) |
+| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh`, T19 with E12, 911de91 (T15 the same) |
 | Partition routed setup, slow corner, sign-off | >= 0 ns | +0.102 ns (E10: +0.121 ns; E8: -0.037 ns, 1 endpoint) | E12, e58eea8 |
 | Partition routed hold, every corner, sign-off | >= 0 ns | met (0.072 ns; E11: 0.078 ns, E10: 0.018 ns) | E12, e58eea8 |
 | Partition clock port skew, sign-off | <= 0.5 ns | 0.398 ns at the slow corner, after the ECO's latency chain cuts (E10: 0.395 ns; E8: 0.516 ns) | E12, e58eea8 |
@@ -74,71 +76,66 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Partition spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | passes: 2.67% in 70 groups, reach 117.6 um (E8: group 22 at 60.5 um) | `scripts/check_decap_spares.py`, E12, e58eea8 |
 | Partition decap | >= 4% | 4.82% | same |
 | Partition IR and strap current | within the shares | 0.095% at 1.25 x full load against 0.75%, worst share Metal1 0.10 of its limit | `scripts/check_ir_em.py`, E12, e58eea8 |
-| Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E7, top T15; 2,478 flops on the longest chain) | `make check-scan`, T15, 9e41661 |
+| Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E12, top T19; 2,478 flops on the longest chain) | `make check-scan`'s commands, T19, 911de91 |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
-| Top after clock tree | >= 0 ns | -1.203 ns, 118 endpoints (T14: -2.845 ns) | T16, 59420c9 |
-| Top at global route | >= 0 ns | setup -1.491 ns, hold -0.303 ns (T14: -2.520 ns, -0.242 ns) | T16, 59420c9 |
-| Top global route overflow | 0 | 0, 4.20 m of wire (T5: 224,094) | T16, 59420c9 |
-| Top detailed route | 0 violations | 0, in 8 iterations (T10 on the platform's tracks: 6,688 after 5) | T14, 4359684 |
-| Top routed setup, slow corner, sign-off | >= 0 ns | -0.098 ns, 31 endpoints, worst `u_west_port` into a distributor queue (T14: -1.689 ns, 666 endpoints) | T15, 9e41661 |
-| Top routed hold, every corner, sign-off | >= 0 ns | met, worst +0.023 ns (T14: -0.285 ns slow, -0.158 ns fast) | T15, 9e41661 |
-| Top fanout, slew, capacitance, port buffers, sign-off | no violation | none (T14: two hold buffers at fanout 12 and 9, seven scan ports unbuffered) | T15, 9e41661 |
-| Top antenna, sign-off | ratio <= 200 | 4 nets over, 209.3 to 551.4 (T14 passed) | T15, 9e41661 |
-| Top DRC, main rules | clean | T14: 24,688 markers: 8,304 of the fill rules at the partition outlines (fill now kept off them), 16,384 off-grid pin markers inside the kit's SRAM cells in the partitions (pending, tool); T15 not run | T14, 9e41661 |
-| Top LVS | clean | T14: not judged, the partition has no clean run of its own (TM2.c); T15 not run | T14, 9e41661 |
-| Flat timing, both final netlists | >= 0 ns | func: setup -0.115 ns slow (inside the partition, as its own sign-off), hold 0.152 ns slow, 0.023 ns fast, with sign-off's cell Liberty (before: -0.401 ns and -0.012 ns with the kit's later revision) | `scripts/flat_timing.sh`, T15 netlists, H1, bc53839 |
-| Top decap | >= 4% | 3.55%, after the ECO removed 1,111 decap cells to make room (T14: 5.00%) | `scripts/check_decap_spares.py`, T15, 9e41661 |
-| Top spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | 2.10% in 122 groups, reach 119.9 um; 10 groups over 50 um (up to 119.5 um) | same |
+| Top after clock tree | >= 0 ns | -0.012 ns, 1 endpoint (T18: -0.473 ns; T16: -1.203 ns) | T19, 8a75851 |
+| Top at global route | >= 0 ns | setup -0.876 ns, hold -0.346 ns (T18: -1.224 ns) | T19, 8a75851 |
+| Top global route overflow | 0 | 0 (T5: 224,094) | T19, 8a75851 |
+| Top detailed route | 0 violations | 0, 3.26 m of wire (T10 on the platform's tracks: 6,688 after 5) | T19, 8a75851 |
+| Top routed setup, slow corner, sign-off | >= 0 ns | -0.237 ns, 83 endpoints (7.709 ns in all), all slot registers of the merge's order queue fed from the west edge register (T18: -0.311 ns over 100; T15: -0.098 ns over 31) | T19, 911de91 |
+| Top routed hold, every corner, sign-off | >= 0 ns | met | T19, 911de91 |
+| Top fanout, slew, capacitance, port buffers, sign-off | no violation | none (T18: one clock buffer at fanout 16) | T19, 911de91 |
+| Top antenna, sign-off | ratio <= 200 | passes (T15: 4 nets over, 209.3 to 551.4) | T19, 911de91 |
+| Top DRC, main rules | clean | clean: no marker on the main, front-end, well and density decks (T18: 8,820 fill markers at the copies' edges and 16,384 off-grid pin markers inside the kit's SRAMs, on E10's partition, which the tool checked inside) | T19, 911de91 |
+| Top LVS | clean | clean, the partition taken from its own passing run | T19, 911de91 |
+| Flat timing, both final netlists | >= 0 ns | slow: func and mbist setup -0.237 ns (the order-queue paths that sign-off names), scan +3.674 ns, hold 0.061 ns; fast: every mode passes, hold 0.041 ns | `scripts/flat_timing.sh`, T19 with E12, 911de91 |
+| Top decap | >= 4% | 3.97%: 6.50% placed at route, and the ECO removed 1,877 decap cells next to the cells it added (T15: 3.55%) | `scripts/check_decap_spares.py`, T19, 911de91 |
+| Top spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | passes: 2.23% in 122 groups, reach 119.8 um, no group over 50 um (T15: 10 groups up to 119.5 um) | same |
 | Top IR and strap current | within the share | 0.554% at 1.25 x full load (0.443% at full load) against the top's 1.0%, worst strap 0.24 of its limit | `scripts/check_ir_em.py`, T15, 9e41661 |
-| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py`, T15, 9e41661 |
+| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py`, T19, 911de91 |
 | Channel between partitions | <= 40 um | 39.48 um | T14, 4359684 |
 | Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 26,948 placed | E12, e58eea8 |
-| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 40,937 final (T14: 40,491) | T15, 9e41661 |
+| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 41,298 final (T15: 40,937) | T19, 911de91 |
 | Partition mutants | 85% / 70% | passed (96.7% / 75.0%) | E12, e58eea8 |
 | Partition coverage | 90% lines and branches | passed (100% / 100%) | E12, e58eea8 |
 | Block mutants | 85% / 70% | 28 of 30 (93.3%) / 18 of 20 (M2: 25 of 30 / 16 of 20) | `--only` run of the top, M3, 5c708ba |
 | Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
-| Idle power | <= 15% of full load | 18.54% (15.61 of 84.18 mW of standard-cell power, both final netlists, typical parasitics; T14: 18.53%, the clock tree 81% of it). The new trees (K5, T16) are not yet measured on final netlists: at the tree, a partition's free branch takes 0.22 mW against 1.06 mW, the top's 3.60 mW against T15's final 7.62 mW | `scripts/idle_power.sh`, T15, 9e41661; `scripts/clock_power.tcl`, K5, T16 |
+| Idle power | <= 15% of full load | 12.80% of full-load standard-cell power, both final netlists with typical parasitics (T15: 18.54%, with the stock trees) | `scripts/idle_power.sh`, T19 with E12, 911de91 |
 
 ## Status
 
 Closed: the specification, interface datasheet and review table; the reference
 model; the RTL of both levels, frozen (below); both benches; the four-state
 check; the MBIST fault test; scan chains of both levels with the shift
-simulation passing on all 20; the partition from RTL to GDS with an ECO stage
-that keeps the routing of the nets it leaves alone, and density and Activ
-fill; the top from RTL to GDS with metal and Activ fill (run T14) and its timing
-ECO to GDS (run T15); both levels built by make from committed files (E8 to
-E12, T16 to T18); the partition's sign-off, SIGNOFF PASS with 30 checks
-(run E12), with
-`scripts/check_decap_spares.py` and `scripts/check_ir_em.py` passing on it; the block mutants (28 of 30, run M3); the hand-off views
-(`make handoff`, `doc/handoff.rst`) and the integration notes
-(`doc/integration.rst`), built and written from E7 and T15 so far; CI.
+simulation passing on all 20; both levels built by make from committed files
+to their final GDS, ECO stages included (E8 to E12, T16 to T19); the
+partition's sign-off, SIGNOFF PASS with 30 checks (run E12), with
+`scripts/check_decap_spares.py` and `scripts/check_ir_em.py` passing on it;
+the top's DRC, LVS, levels, antenna, electrical, clocks, IR and constraint
+checks on T19; idle power within its limit on both final netlists (T19);
+the block mutants (28 of 30, run M3); the hand-off views (`make handoff`,
+`doc/handoff.rst`) built from E12 and T19, whose completeness check passes
+on both levels; CI.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top timing (run T15): setup -0.098 ns over 31 endpoints, hold met. T18
-  routed clean on E10's views, and its ECO's repair reached -0.789 ns on
-  its own estimate (T15's: near -0.1 ns); the ECO's decap refill stops
-  with DPL-0054 and is off until it places decap without `insert_decap`.
-- Flat timing (run H1, T15's netlists): -0.115 ns inside the partition,
-  its own miss; with sign-off's cell Liberty the flat figures equal both
-  levels' sign-off, and the fast hold miss of T15's first flat run is gone.
-- Top antenna (T15): four nets; the cause is traced (run A1) and the ECO's
-  later rounds now judge the routed wires (E8), not yet run on the top.
-- Top DRC: T14's fill markers at the partition outlines (the top's fill now
-  stays off the copies) and the SRAM pin markers inside the partitions (a
-  'tool:' row, `scripts/check_drc_in_macros.py` standing in); no top DRC
-  since T14.
-- Top LVS and levels: the partition's run says PASS (E12), but no top has
-  been built on its views yet.
-- Top decap and spares (T15): the spares are held FIRM (T16 placement:
-  widest group 37.9 um); the ECO's decap refill stops with DPL-0054 (T18).
-- Idle power: 18.54% of full load (T15). The trees were rebuilt for it
-  (runs K0 to K6, T16); their final netlists have not been measured.
-- Strict antenna deck (T15): 13 gates over the ratio of 200, five inside
-  partition copies, not yet traced.
+- Top setup (T19): -0.237 ns over 83 order-queue slot registers, hold met.
+  The ECO's repair reached -0.039 ns on its own estimate and its reroute
+  lost the rest; the partition closed the same loss with a second ECO
+  round (E11), which the top does not have yet.
+- Flat timing (T19 with E12): the same -0.237 ns in func and mbist at the
+  slow corner, and a recovery miss of 0.12 ns from the top's reset
+  synchronizer into one partition's collar registers, which the top's
+  sign-off through the partition's view does not see; the fast corner and
+  scan mode pass.
+- Top decap (T19): 3.97% against 4%; the ECO removes the decap next to the
+  cells it adds, and its refill stops with DPL-0054.
+- Strict antenna deck: 13 gates over the ratio of 200 on T15; T19 not
+  judged yet.
+- Release 1.0: no `make signoff` from a clean clone has been run, and no
+  `signoff run --release`; the block is not signed off, so no release is
+  named.
 
 RTL freeze: the RTL is frozen at commit 8a5e9c4, the last commit that
 changed `rtl/`. The runs since (R4, E2 to E7, T3 to T15) called for no RTL
@@ -186,9 +183,12 @@ gated branch. The project's own checks, outside `signoff`: `tests/mbist/run.sh` 
 all 20 chains), `make check-floorplan`, `scripts/check_decap_spares.py`,
 `scripts/check_ir_em.py`, `scripts/check_tm2_spacing.py`, `scripts/flat_timing.sh`,
 `scripts/clock_slew.tcl`, `scripts/idle_power.sh` (with `scripts/slash_names.sh`),
-`scripts/mbist_final.sh` and `scripts/check_drc_in_macros.py` (which stands in
-for sign-off's DRC inside the kit's SRAM cells of the partition copies); `tests/layout/run.sh` and `tests/power/names.sh` show
-the checks failing on bad inputs. The partition's final GDS takes its Activ fill
+`scripts/mbist_final.sh`, `scripts/check_scan_in_loads.py` (the premise of the
+scan inputs' functional false path, on both final netlists) and
+`scripts/check_drc_in_macros.py` (kept for the case that sign-off's DRC checks
+the kit's SRAM cells inside the partition copies, as on T18; T19 has no such
+marker); `tests/layout/run.sh`, `tests/power/names.sh` and
+`tests/scan/scan_in_loads.sh` show the checks failing on bad inputs. The partition's final GDS takes its Activ fill
 from `flow/common/activ_fill.py`, which `make eco` runs after streaming, and
 `make top-gds` runs it on the top without reading the macros' shapes. Flat timing
 reads netlists that `scripts/timing_netlist.tcl` writes from the final databases
