@@ -474,6 +474,13 @@ current density is held to the technology LEF's DC limit at 1.25 times full
 load. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
 side for over 50 um (TM2.bR).
 
+As built, the drops leave most of their shares unused. The top of run T19
+drops 0.414% at 1.25 times full load against its 1.25%, with its most loaded
+segment (Metal1) at 0.14 of the DC limit, and the partition of run E12 drops
+0.095% against its 0.75%, at 0.10 of the limit. Idle standard-cell power of
+both final netlists is 12.80% of full load (limit 15%), with the clock trees
+built as section 2.4 describes.
+
 9. Budgets
 ==========
 
