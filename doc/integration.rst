@@ -466,8 +466,9 @@ Flat timing             Setup -0.237 ns at the slow corner in ``func`` and ``mbi
                         the partition's view does not see. The fast corner passes in
                         every mode, with hold +0.041 ns
 Top decap               3.97% against 4%                                                 T19
-Stricter antenna deck   Not run on T19. T15 had 13 gates up to a ratio of 816.7, not     T15
-                        traced
+Stricter antenna deck   10 gate positions, all inside partition copies. Six belong to     T19
+                        the net that the partition alone shows at a ratio of 203.1, and
+                        four stand near the copies' spine edges, not traced
 ======================  ===============================================================  ======
 
 T19's other checks pass, among them DRC, LVS, levels, antenna,

@@ -241,3 +241,19 @@ extraction closed (E11). The same round at the top is the next run. The
 decap share needs 0.03 points more, which a second round would also take
 from its own clearance unless the refill places decap without
 ``insert_decap``.
+
+9. The stricter antenna deck on T19
+===================================
+
+The kit's antenna deck, made stricter as the sign-off notes describe (a
+diode counts only where the layers up to the one judged join it to the
+gate), ran on T19's GDS in 42 minutes. A first run had lost its report to a
+relative report path. It gives 46 markers (``Ant.b`` on Metal3 to
+TopMetal2) at 10 gate positions, all inside partition copies. Six are the
+gates of the one net near (807 to 816, 250 to 252) um in ``u_part2`` that
+the same deck found on the partition alone (E8, cumulative ratio 203.1),
+and four stand near the copies' spine edges, at (1404, 793) um in
+``u_part2`` and (1423, 1237) um in ``u_part0``. No gate of the top's own
+logic is flagged, where T15 had seven in the west channel and the spine.
+The report holds no ratios, and the two partition-edge nets were not
+traced.

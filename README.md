@@ -131,8 +131,7 @@ Open, each listed in `signoff/pending` with its figure:
   scan mode pass.
 - Top decap (T19): 3.97% against 4%; the ECO removes the decap next to the
   cells it adds, and its refill stops with DPL-0054.
-- Strict antenna deck: 13 gates over the ratio of 200 on T15; T19 not
-  judged yet.
+- Strict antenna deck (T19): 10 gate positions, all inside partition copies (six of them the net that the partition alone shows at 203.1); the top's own logic has none (T15: 13 gates).
 - Release 1.0: no `make signoff` from a clean clone has been run, and no
   `signoff run --release`; the block is not signed off, so no release is
   named.
