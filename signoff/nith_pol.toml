@@ -13,9 +13,9 @@ patience = 3
 [vars]
 part  = "build/pol_part/results/ihp-sg13g2/pol_part/eco2w"
 views = "build/pol_part_views_tree"
-# The top after its timing ECO; -D top=...nith_pol/base reads the layout
-# before it
-top   = "build/nith_pol/results/ihp-sg13g2/nith_pol/eco"
+# The top after its second timing ECO round; -D top=...nith_pol/eco reads
+# the layout after the first round, -D top=...nith_pol/base the one before
+top   = "build/nith_pol/results/ihp-sg13g2/nith_pol/eco2"
 
 [files]
 synth = "build/nith_pol/results/ihp-sg13g2/nith_pol/base/1_2_yosys.v"

@@ -62,20 +62,42 @@ $(TOP)/6_final.odb: $(TOP)/6_final.gds
 # own that starts from the routed database and ends in a GDS, as the
 # partition's does. The extraction of the flow's final stage is scaled as
 # sign-off scales it at each corner.
+TOP_ECO_SCRIPTS := flow/common/eco_timing.tcl flow/nith_pol/grt.tcl flow/common/macro_clocks.tcl \
+	flow/common/clock_trim.tcl flow/common/spef_scale.py flow/nith_pol/flow.sdc constraints/nith_pol/func.sdc
+
 $(STAMPS)/top_eco.sha256: $(TOP)/6_final.gds $(STAMPS)/top_route.settings $(STAMPS)/top_eco.settings \
-	flow/common/eco_timing.tcl flow/nith_pol/grt.tcl flow/common/macro_clocks.tcl flow/common/clock_trim.tcl \
-	flow/common/spef_scale.py flow/nith_pol/flow.sdc constraints/nith_pol/func.sdc
-$(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco.sha256
+	$(TOP_ECO_SCRIPTS)
+$(TOP_ECO1)/5_route.odb: $(STAMPS)/top_eco.sha256
 	$(call eco_round,$(TOP),$(TOP)/6_final.spef,eco,$(top_orfs))
 
-$(STAMPS)/top_eco_final.sha256: $(TOP_ECO)/5_route.odb $(TOP_FINAL_INPUTS)
-$(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco_final.sha256
-	$(call top_final_gds,FLOW_VARIANT=eco,$(TOP_ECO_REPORTS))
+$(STAMPS)/top_eco_final.sha256: $(TOP_ECO1)/5_route.odb $(TOP_FINAL_INPUTS)
+$(TOP_ECO1)/6_final.gds: $(STAMPS)/top_eco_final.sha256
+	$(call top_final_gds,FLOW_VARIANT=eco,$(TOP_ECO1_REPORTS))
+
+$(TOP_ECO1)/6_final.spef: $(TOP_ECO1)/6_final.gds
+	test -f $@
+
+# A second round (eco2) runs the same script on the first round's routed
+# layout with the first round's final extraction, as in the partition: the
+# first round's repair reached -0.039 ns on its estimates, and sign-off of
+# its routed layout found -0.237 ns on the order queue's slot registers (run
+# T19). Its settings are the config's second-round section, whose hook
+# (flow/nith_pol/eco_refill.tcl) also puts back the decap that the repairs
+# cleared.
+$(STAMPS)/top_eco2.sha256: $(TOP_ECO1)/6_final.spef $(STAMPS)/top_route.settings $(STAMPS)/top_eco.settings \
+	$(STAMPS)/top_eco2.settings $(TOP_ECO_SCRIPTS) flow/nith_pol/eco_refill.tcl flow/nith_pol/eco2.sdc
+$(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco2.sha256
+	$(call eco_round,$(TOP_ECO1),$(TOP_ECO1)/6_final.spef,eco2,$(top_orfs))
+
+$(STAMPS)/top_eco2_final.sha256: $(TOP_ECO)/5_route.odb $(TOP_FINAL_INPUTS)
+$(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco2_final.sha256
+	$(call top_final_gds,FLOW_VARIANT=eco2,$(TOP_ECO_REPORTS))
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_final.gds
 	test -f $@
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco1
+top-eco1: $(TOP_ECO1)/6_final.gds
 top-eco: $(TOP_ECO)/6_final.gds
 
 # Picture of the final layout, as for the partition

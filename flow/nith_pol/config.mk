@@ -312,3 +312,30 @@ export ECO_MAX_FANOUT           = 8
 # the flow buffered the ports (run T14: 7 ports met logic directly)
 export ECO_OUTPUT_PORTS         = scan_out*
 export ECO_INPUT_PORTS          = scan_in*
+
+# ----------------------------------------------------------------------------
+# Second ECO round
+# ----------------------------------------------------------------------------
+# The second round (FLOW_VARIANT eco2) reads the first round's final
+# extraction, so only the nets that it changes take estimates. Sign-off of
+# the first round (run T19) found -0.237 ns on 83 order-queue slot registers
+# whose paths its repair had estimated at -0.039 ns or better, so setup is
+# repaired to a margin of 0.15 ns here, not 0.30, to route few nets again.
+# The clocks are left as the first round built them: the edge buffers are
+# not moved and no latency chain is cut again.
+ifeq ($(FLOW_VARIANT),eco2)
+export ECO_SETUP_MARGIN         = 0.15
+export ECO_EDGE_CLOCKS          = 0
+export ECO_CLOCK_SPREAD         =
+
+# The reset tree into the partitions gets a bound of its own
+# (flow/nith_pol/eco2.sdc)
+export POL_FLOW_SDC             = $(TOP_DIR)/eco2.sdc
+
+# Decap goes back ahead of the reroute, up to this share of the cell area,
+# into free row lengths away from the cells that the round added
+# (flow/nith_pol/eco_refill.tcl). The first round took the top from 6.5% to
+# 3.97% (run T19), under DECAP_MIN_PCT.
+export PRE_GLOBAL_ROUTE_TCL     = $(TOP_DIR)/eco_refill.tcl
+export ECO_REFILL_PCT           = 4.6
+endif

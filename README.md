@@ -169,8 +169,9 @@ runs the sign-off function checks of both levels, the partition flow through glo
 placement and repair, the early sign-off of both levels, the floorplan check and the
 four-state simulation. `make gds` takes the partition to GDS, `make eco` repairs the
 routed partition and streams the final GDS, `make signoff-pol_part` signs it off,
-`make top-gds` takes the top to GDS, `make top-eco` repairs the routed top
-(flow/common/eco_timing.tcl, as for the partition) and streams its final GDS,
+`make top-gds` takes the top to GDS, `make top-eco` repairs the routed top in two
+rounds (flow/common/eco_timing.tcl, as for the partition; `make top-eco1` stops
+after the first) and streams its final GDS,
 and `make signoff-nith_pol` signs that off, after the partition's own run.
 `make signoff` rebuilds both levels from RTL to their final GDS, ECOs
 included, and runs both levels' sign-off and every own check below on the
