@@ -1,7 +1,8 @@
 # ============================================================================
 # eco_refill.tcl
 # Hook of the top's second ECO round ahead of its global route: the route
-# layers and partition-edge antenna cells, then decap into free rows
+# layers and partition-edge antenna cells, then decap into free rows, and
+# the first round's antenna diodes renamed
 # ============================================================================
 
 # flow/common/eco_timing.tcl sources this file after its repair, before it
@@ -162,4 +163,26 @@ proc refill_decap {} {
   check_placement
 }
 
+# The script names the diodes of its later antenna rounds eco_diode_0 on,
+# in every round, so the second round's first diode met the first round's
+# eco_diode_0 and odb returned no instance (run T20, first try). The first
+# round's diodes take a name of their own here, ahead of the reroute, which
+# then routes their nets again; the script is left as it is, since the
+# partition's signed-off rounds are built from it.
+proc rename_round_diodes {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^eco_diode_([0-9]+)$} [$inst getName] -> number]} {
+      if {[$block findInst eco1_diode_$number] ne "NULL"} {
+        utl::error FLW 947 "eco1_diode_$number exists already"
+      }
+      $inst rename eco1_diode_$number
+      incr renamed
+    }
+  }
+  utl::info FLW 948 "Renamed $renamed antenna diodes of the first round"
+}
+
 refill_decap
+rename_round_diodes
