@@ -343,7 +343,7 @@ ci:
 ci-flow:
 	$(MAKE) --no-print-directory place top-blackbox
 	$(MAKE) --no-print-directory --keep-going early check-floorplan check-fourstate check-scan-in-cases \
-	  FACTS_ODB=$(PART)/3_place.odb
+	  check-tap-cases FACTS_ODB=$(PART)/3_place.odb
 
 clean:
 	rm -rf build/pol_part build/pol_part_views build/nith_pol build/stamps build/signoff_ci
@@ -351,7 +351,8 @@ clean:
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-.PHONY: check-fourstate check-fourstate-gate check-mbist check-scan check-layout signoff check-scan-in-cases
+.PHONY: check-fourstate check-fourstate-gate check-mbist check-scan check-layout signoff check-scan-in-cases \
+	check-tap-cases
 
 check-fourstate:
 	tests/fourstate/run.sh
@@ -365,6 +366,10 @@ check-mbist:
 # The scan inputs' load check on small netlists, good and bad
 check-scan-in-cases:
 	tests/scan/scan_in_loads.sh
+
+# The tap current script on a small drop solution, good and bad
+check-tap-cases:
+	tests/power/tap_currents.sh
 
 # The scan shift simulation of both levels' final netlists
 check-scan: top-scan
@@ -394,7 +399,7 @@ signoff-nith_pol: $(TOP_ECO)/6_final.gds $(PART_ECO)/6_final.gds | signoff-pol_p
 # partition has none); the off-grid pin markers of the kit's SRAM cells,
 # which sign-off checks inside the partition copies; the top's decap, spare
 # groups (the partitions' points are served by their own), IR and strap
-# current
+# current, and the current through each supply tap (doc/integration.rst)
 check-layout-top: signoff-nith_pol
 	$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(TOP_ECO)/6_final.gds
 	$(PYTHON_KLAYOUT) scripts/check_drc_in_macros.py --gds $(TOP_SIGNOFF)/drc/checked.gds \
@@ -402,6 +407,7 @@ check-layout-top: signoff-nith_pol
 	$(PYTHON) scripts/check_decap_spares.py $(TOP_ECO)/6_final.odb --own-spares pol_part
 	$(PYTHON) scripts/check_ir_em.py $(TOP_SIGNOFF)/ir --report $(TOP_SIGNOFF)/report.json \
 	  --layout $(TOP_ECO)/6_final.odb --level top
+	$(PYTHON) scripts/tap_currents.py $(TOP_SIGNOFF)/ir --config signoff/nith_pol.toml
 
 # Flat timing of both final netlists, written again with their antenna
 # diodes, whose pins the extraction names. Each corner reads the parasitics
