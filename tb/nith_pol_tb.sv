@@ -1684,11 +1684,18 @@ module nith_pol_tb;
     if (ram_defects.size() != 0 && turn_of("defects") < 0) fail("defects stated for a run without the defects test");
     foreach (macro_expect[m]) macro_expect[m] = 16'd0;
 
-    // Both resets from the start, rst_n released at a random phase
+    // Both resets from the start, rst_n released at a random phase.
+    // Assertions stay off until rst_n rises: with random power-up state, a
+    // register whose reset is low from time zero sees no falling edge and
+    // keeps its random value until its first clock edge, and an assertion
+    // sampled there fails inside the reset (the gate-level run of T20 with
+    // seed 1: the MBIST collar's read-after-write check 13 ns after start).
+    $assertoff;
     repeat (4) @(posedge clk);
     u_tap.trst_n = 1'b1;
     #(period_ns * $urandom_range(100, 900) / 1000.0);
     rst_n = 1'b1;
+    $asserton;
     wait_ready_after_reset();
     wait_cycles(2);
 
