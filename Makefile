@@ -396,14 +396,11 @@ signoff-nith_pol: $(TOP_ECO)/6_final.gds $(PART_ECO)/6_final.gds | signoff-pol_p
 	signoff run signoff/nith_pol.toml -j 8 --out $(TOP_SIGNOFF)
 
 # TM2.bR on the top's GDS, which holds every TopMetal2 shape (the
-# partition has none); the off-grid pin markers of the kit's SRAM cells,
-# which sign-off checks inside the partition copies; the top's decap, spare
+# partition has none); the top's decap, spare
 # groups (the partitions' points are served by their own), IR and strap
 # current, and the current through each supply tap (doc/integration.rst)
 check-layout-top: signoff-nith_pol
 	$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(TOP_ECO)/6_final.gds
-	$(PYTHON_KLAYOUT) scripts/check_drc_in_macros.py --gds $(TOP_SIGNOFF)/drc/checked.gds \
-	  --markers $(TOP_SIGNOFF)/drc/back.lyrdb --rule metal1_pin_Offgrid
 	$(PYTHON) scripts/check_decap_spares.py $(TOP_ECO)/6_final.odb --own-spares pol_part
 	$(PYTHON) scripts/check_ir_em.py $(TOP_SIGNOFF)/ir --report $(TOP_SIGNOFF)/report.json \
 	  --layout $(TOP_ECO)/6_final.odb --level top

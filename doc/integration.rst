@@ -9,17 +9,20 @@ Nith-POL integration notes
 
 Nith-POL is delivered to the chip as one hard block, ``nith_pol``, built in
 IHP SG13G2 for 120 MHz around four copies of the hardened partition
-``pol_part`` and two counter memories. Its figures are taken from run T19
-of the top, built by make at commit 911de91 on the views of the partition
-run E12, and from E12 itself. The partition is signed off, and E12's
-sign-off run gives SIGNOFF PASS.
+``pol_part`` and two counter memories. Its figures are taken from run T20
+of the top, built by make at commit 6598f67 on the views of the partition
+run E12, and from E12 itself. T20 is run T19 (commit 911de91) after a
+second timing ECO round, which moves no port, tap, macro or spare group:
+the outline, pin, tap and spare positions below were read on T19 and hold
+for T20.
 
-**The block is not signed off.** The complete sign-off run of T19 misses
-setup by 0.237 ns at the slow corner in ``func`` and ``mbist``, and the
-top's decap share is 3.97% against 4%. These items are listed in section
-9. DRC and LVS of T19 are clean. Every measured figure below names the run
-it was taken from. Figures marked as estimates rest on the partition's
-timing models or on the typical corner alone (section 8.2).
+**Both levels are signed off; no release has been made.** The complete
+sign-off run of T20 (commit b2d41e9) gives SIGNOFF PASS with 30 checks, as
+E12's does for the partition. Neither result comes from one ``make
+signoff`` on a clean checkout, and the release run has not been made
+(section 9). Every measured figure below names the run it was taken from.
+Figures marked as estimates rest on the partition's timing models or on the
+typical corner alone (section 8.2).
 
 1. Outline and pins
 ===================
@@ -98,7 +101,7 @@ VSS    north   1609.28, 1909.28, 2209.28     1966.72
 TopMetal2 is the kit's top layer, so the chip's supply reaches the taps on
 TopMetal2 from the north and south die edges. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for over 50 um (TM2.bR).
-The block's own TopMetal2 has no such pair (T19), and the chip's straps at
+The block's own TopMetal2 has no such pair (T20), and the chip's straps at
 the taps must meet the same rule.
 
 2.2 Current and drop
@@ -112,7 +115,7 @@ nominal supply at its taps, and the drop in the chip's grid up to the taps
 needs a budget of the chip's own.
 
 The figures below are estimates. Power is computed at the typical corner
-(1.20 V, 25 C) only, and each partition copy enters T19's figure with the
+(1.20 V, 25 C) only, and each partition copy enters T20's figure with the
 power of its own run (17.24 mW, E12) rather than with the block's workload.
 The standard-cell row comes instead from the idle and full-load runs of both
 final netlists with typical parasitics.
@@ -120,22 +123,24 @@ final netlists with typical parasitics.
 ==============================================  ================================  =======
 Item                                            Figure                            Run
 ==============================================  ================================  =======
-Power at sign-off's workload, taken as full     89.87 mW, of which 72.30 mW in    T19
+Power at sign-off's workload, taken as full     89.86 mW, of which 72.30 mW in    T20
 load                                            the macros
-Supply current per rail, at 1.20 V              74.9 mA                           T19
-Current through one tap                         14.2 to 17.3 mA                   T15
-Standard-cell power, idle and full load         7.56 and 59.03 mW                 T19
-Static drop of the top, full load               0.331% (3.98 mV)                  T19
-Static drop of the top, 1.25 x full load        0.414%, limit 1.25%               T19
+Supply current per rail, at 1.20 V              74.9 mA                           T20
+Current through one tap                         11.25 to 13.66 mA                 T20
+Standard-cell power, idle and full load         7.56 and 59.03 mW                 T20
+Static drop of the top, full load               0.330% (3.96 mV)                  T20
+Static drop of the top, 1.25 x full load        0.412%, limit 1.25%               T20
 Static drop of the partition, full load         0.076% (0.91 mV)                  E12
 Static drop of the partition, 1.25 x full load  0.095%, limit 0.75%               E12
-Worst strap current at 1.25 x full load         0.14 of the DC limit (top),       T19, E12
+Worst strap current at 1.25 x full load         0.15 of the DC limit (top),       T20, E12
                                                 0.10 (partition)
 ==============================================  ================================  =======
 
 The current through each tap is read from the sign-off's drop solution of
-T15, whose six taps on each rail carried 94.5 mA together. T19's taps were
-not read out.
+T20 by ``scripts/tap_currents.py``, which sums the current that leaves each
+10 um tap along TopMetal2 and through its vias. The six taps of each rail
+carry 74.88 mA together, the outer taps on the south and north edges 12.34
+to 13.66 mA and the middle ones 11.25 to 11.65 mA.
 
 3. Clocks
 =========
@@ -160,18 +165,18 @@ Clock (ns)                              Slow         Typical      Fast         R
                                         1.08 V,      1.20 V,      1.32 V,
                                         125 C        25 C         -40 C
 ======================================  ===========  ===========  ===========  ======
-``clk``, block                          3.857        2.408        1.596        T19
-``tck``, block                          1.949        1.207        0.798        T19
+``clk``, block                          3.854        2.407        1.595        T20
+``tck``, block                          1.947        1.206        0.797        T20
 ``clk``, partition from its own pin     2.408        1.491        0.971        E12
 ======================================  ===========  ===========  ===========  ======
 
 The chip's registers on the block's ports should see their clock edge when
-the block's registers do, 3.857 ns after the edge at the ``clk`` pin at the
+the block's registers do, 3.854 ns after the edge at the ``clk`` pin at the
 slow corner. Any difference comes off the setup budget on one side of the
 port and the hold margin on the other. The clock skew over the block is
-1.404 ns, the port registers stand within 0.491 ns of the mean arrival in
-``func`` at the slow corner, and the clock-pin slew is 106.9 ps at the
-typical corner (all T19). The load
+1.401 ns, the port registers stand within 0.486 ns of the mean arrival in
+``func`` at the slow corner, and the clock-pin slew is 107.0 ps at the
+typical corner (all T20). The load
 that the ``clk`` and ``tck`` pins put on the chip's tree is not measured.
 
 4. Resets
@@ -284,7 +289,7 @@ datasheet, section 8.3). A run is made as follows.
 
 A run with a drain, from the release of a held ``verd_ready`` to the end of
 the zero sweep, took 6,105 ``clk`` cycles in the block bench on the RTL
-(T14) and 6,106 on both final netlists (T19), against the limit of 50,000.
+(T14) and 6,106 on both final netlists (T19 and T20), against the limit of 50,000.
 At 120 MHz that is 50.9 us, plus the TAP accesses at the tester's ``tck``.
 A test reset or Test-Logic-Reset aborts a run, and done then stays 0.
 
@@ -339,7 +344,7 @@ Macro m     Instance                              Cell
 reset synchronizer, and ``scan_en`` high shifts the chains. Chains 0 to 18
 shift on ``clk`` at 40 ns and chain 19 on ``tck``, with ``rst_n`` and
 ``trst_n`` held high. The chain lengths traced through the final databases
-(T19, with the partitions of E12) are listed below.
+(T20, with the partitions of E12) are listed below.
 
 =================================  ===============================  ==========================  ======
 Chains                             Registers                        Shift cycles                Clock
@@ -351,8 +356,8 @@ Chains                             Registers                        Shift cycles
 =================================  ===============================  ==========================  ======
 
 The chains hold 17,913 flops, 7,765 in the top and 2,537 in each partition
-(T19, E12). The shift simulation of both final netlists passed on all 20
-chains with 320 pattern bits each (T19). Loading the longest chain takes
+(T20, E12). The shift simulation of both final netlists passed on all 20
+chains with 320 pattern bits each (T19 and T20). Loading the longest chain takes
 2,478 shift cycles, 99.1 us at 25 MHz. No test patterns beyond the shift
 test have been made.
 
@@ -374,7 +379,7 @@ sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1                          dont_touch
 sg13g2_tielo                                                 3       Drives the inputs above
 ===========================================================  ======  ========================
 
-The block holds 402 groups, 122 in the top (T19) and 70 in each partition
+The block holds 402 groups, 122 in the top (T19, T20) and 70 in each partition
 copy (E12). Their centres are listed below by region, the partition's in its
 own coordinates as drawn (R0).
 
@@ -391,11 +396,11 @@ Partition, logic                                35      x 800 to 1381, y 66 to 8
 ==============================================  ======  ===========================================
 
 Every point of the core lies within 120 um of a group's outline, at worst
-119.8 um in the top outside the partition copies (T19) and 117.6 um in the
-partition (E12). Spares take 2.23% of the top's cell area (T19) and 2.67% of
+119.8 um in the top outside the partition copies (T19, T20) and 117.6 um in the
+partition (E12). Spares take 2.23% of the top's cell area (T19, T20) and 2.67% of
 the partition's (E12). No group spans more than 50 um, the widest being
 37.9 um in the top (T19) and 34.6 um in the partition (E12). The exact
-position of every spare cell is held in the final databases of T19 and E12.
+position of every spare cell is held in the final databases of T20 and E12.
 
 8. Hand-off views
 =================
@@ -403,7 +408,7 @@ position of every spare cell is held in the final databases of T19 and E12.
 8.1 Views
 ---------
 
-``make handoff`` builds the views below from the final layouts of T19 and
+``make handoff`` builds the views below from the final layouts of T20 and
 E12, and its completeness check passes at both levels.
 
 ==================  =================================================================
@@ -422,8 +427,8 @@ Pin order           Edge, order and position of every port
 
 The set leaves out the following:
 
-- A signed-off verdict on the final layout, since the sign-off of T19 has
-  not passed (section 9).
+- A release: the sign-off of T20 passes, but no release run has been made
+  (section 9).
 - The placed databases, which hold the position of each spare cell.
 - Any test pattern beyond the scan shift test.
 - A current map of the grid, for which section 2.2 stands in.
@@ -433,51 +438,47 @@ The set leaves out the following:
 
 The figures below rest on an abstract or on one corner, and are estimates.
 
-- The top's slack (T19: setup -0.237 ns, hold met) is timed through the
-  partition's timing models, which were written from E12's nominal
-  extraction at every corner, and any timing view written from the top
-  rests on the same models. Flat timing of both final netlists gives the
-  same setup of -0.237 ns at the slow corner and hold +0.041 ns at the fast
-  corner (T19).
+- The top's slack (T20: setup +0.126 ns, hold +0.047 ns) is timed through
+  the partition's timing models, which were written from E12's extraction
+  scaled per corner as sign-off scales it, and any timing view written from
+  the top rests on the same models. The slow model asks 1.742 ns of setup
+  at ``rst_n`` where the partition's own timing of its recovery paths asks
+  2.03 ns. Flat timing of both final netlists gives setup +0.102 ns at the
+  slow corner, recovery into the copies +0.24 ns, and hold +0.047 ns at the
+  fast corner (T20).
 - Power, supply current and static drop (section 2.2) are computed at the
   typical corner only, with each partition copy at its own run's power.
-- Idle power (12.80% of full load, T19) uses the typical parasitics.
+- Idle power (12.80% of full load, T20) uses the typical parasitics.
 - The partition's DRC (E12) takes the kit's SRAM cells as black boxes and
   holds no result inside them.
 
 9. Open items
 =============
 
-The block is not signed off. The items that stand between T19 and sign-off
-are listed below, each with its figure.
+Both levels are signed off. The items below are open, each with its
+figure.
 
 ======================  ===============================================================  ======
 Item                    State                                                            Run
 ======================  ===============================================================  ======
-Top setup               -0.237 ns at the slow corner in ``func`` and ``mbist`` over 83   T19
-                        endpoints (7.709 ns in all), with hold met. Every endpoint is a
-                        ``u_merge/u_order_queue/slot[*]`` register fed from
-                        ``u_west_port/head_word`` through ``u_intake``, and their clock
-                        gates clock them 0.96 ns before the west-edge register
-Flat timing             Setup -0.237 ns at the slow corner in ``func`` and ``mbist`` on  T19
-                        the same paths, and +3.674 ns in ``scan``. Recovery from the
-                        top's reset synchronizer into one partition's collar
-                        registers misses by 0.12 ns, which the top's sign-off through
-                        the partition's view does not see. The fast corner passes in
-                        every mode, with hold +0.041 ns
-Top decap               3.97% against 4%                                                 T19
-Stricter antenna deck   10 gate positions, all inside partition copies. Six belong to     T19
-                        the net that the partition alone shows at a ratio of 203.1, and
-                        four stand near the copies' spine edges, not traced
+Release 1.0             No ``make signoff`` from a clean clone has been run, and no      -
+                        ``signoff run --release``; each stage of T20 and E12 was built
+                        by make in one build folder over several sessions
+Stricter antenna deck   12 gate positions. Two gates beside the partition copies'        T20
+                        spine edges read cumulative ratios of 270.9 and 308.8, over the
+                        220 that the sign-off notes let stand, and are not traced; the
+                        others read up to 202.5
+Partition view at       The slow view asks 1.742 ns of setup at ``rst_n``, the           E12
+``rst_n``               partition's own timing 2.03 ns; the top's second ECO round
+                        bounds its reset tree for it
 ======================  ===============================================================  ======
 
-T19's other checks pass, among them DRC, LVS, levels, antenna,
-electrical, clocks, routing, static drop and power. The crossing check and
-the gate-level simulation passed in later runs of those checks alone, once
-the scan inputs' crossing was listed with its reason and the bench read the
-gate-level netlists' instance names. The own checks of T19 pass on both final netlists for MBIST
-(6,106 cycles, 18 of 18 macros) and scan shift (all 20 chains), and on the
-top for idle power (12.80% of full load against 15%), spare cells and
-TopMetal2 spacing. The partition's sign-off (E12) passes every check, with
-setup +0.102 ns and hold +0.072 ns, and the top's LVS takes the partition's
-inside from it. The IDCODE manufacturer field is still 0 (section 6.1).
+T20's complete sign-off passes every check, among them DRC, LVS, levels,
+antenna, electrical, clocks, crossings, the gate-level simulation, routing,
+static drop and power. Its own checks pass on both final netlists for
+flat timing, MBIST (6,106 cycles, 18 of 18 macros) and scan shift (all 20
+chains), and on the top for idle power (12.80% of full load against 15%),
+decap (4.56%), spare cells and TopMetal2 spacing. The partition's sign-off
+(E12) passes every check, with setup +0.102 ns and hold +0.072 ns, and the
+top's LVS takes the partition's inside from it. The IDCODE manufacturer
+field is still 0 (section 6.1).

@@ -148,6 +148,17 @@ the slow, typical and fast corners, with every register on a port path
 within 0.398 ns of it (limit 0.5 ns) and a clock-pin slew of at most 83 ps
 at the typical corner (limit 150 ps).
 
+At the top, sign-off of run T20 put the mean register arrival at 3.854,
+2.407 and 1.595 ns at the slow, typical and fast corners, counted from the
+block's ``clk`` pin. In ``func`` the port registers stand within 0.486 ns
+of the mean at the slow corner (limit 0.5 ns), and the clock-pin slew is at
+most 107 ps at the typical corner. The slot registers below the merge's
+clock gate are the earliest: a verdict queue's slot is clocked 0.858 ns
+before the mean at the slow corner, which the scan mode's 1.2 ns allows,
+and the order queue's slots 0.96 ns before the west edge's registers that
+feed them (read on T19; the second ECO round leaves the clocks as built).
+That round met those paths by resizing and buffering (T19: -0.237 ns).
+
 3. Partition pipeline
 =====================
 
@@ -474,10 +485,11 @@ current density is held to the technology LEF's DC limit at 1.25 times full
 load. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
 side for over 50 um (TM2.bR).
 
-As built, the drops leave most of their shares unused. The top of run T19
-drops 0.414% at 1.25 times full load against its 1.25%, with its most loaded
-segment (Metal1) at 0.14 of the DC limit, and the partition of run E12 drops
-0.095% against its 0.75%, at 0.10 of the limit. Idle standard-cell power of
+As built, the drops leave most of their shares unused. The top of run T20
+drops 0.412% at 1.25 times full load against its 1.25%, with its most loaded
+segment (Metal1) at 0.15 of the DC limit, and the partition of run E12 drops
+0.095% against its 0.75%, at 0.10 of the limit. Each of the six taps of a
+rail carries 11.25 to 13.66 mA of its 74.9 mA at full load (T20). Idle standard-cell power of
 both final netlists is 12.80% of full load (limit 15%), with the clock trees
 built as section 2.4 describes.
 

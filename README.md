@@ -15,41 +15,39 @@ edge and the logic bands between them.
 
 ![Routed top](doc/images/nith_pol_final.png)
 
-The top's final layout after its timing ECO, run T19 (GDS), built by make
-at commit 911de91 on the views of the signed-off partition E12: the four
-partitions beside the spine, the counter memories across the spine's ends,
-and the TopMetal1 and TopMetal2 grid over the whole block.
+The top's final layout after its second timing ECO round, run T20 (GDS),
+built by make at commit 6598f67 on the views of the signed-off partition
+E12: the four partitions beside the spine, the counter memories across the
+spine's ends, and the TopMetal1 and TopMetal2 grid over the whole block.
 
-**The design is not signed off; its partition is.** The partition
-`pol_part`, built by make from placement through two ECO rounds and a kept
-clock wire (run E12, commit e58eea8), gave SIGNOFF PASS with 30 checks
-passed: setup +0.102 ns, hold +0.072 ns, clock port skew 0.398 ns (limit
-0.5), electrical, DRC and LVS clean, 17.24 mW
-(`runs/e10_e11_t18_closure.rst`, `runs/excerpts/pol_part_e12_signoff.txt`).
+**Both levels are signed off, each from a complete run of `signoff`; no
+release has been made.** The partition `pol_part`, built by make from
+placement through two ECO rounds and a kept clock wire (run E12, commit
+e58eea8), gave SIGNOFF PASS with 30 checks passed: setup +0.102 ns, hold
++0.072 ns, clock port skew 0.398 ns (limit 0.5), electrical, DRC and LVS
+clean, 17.24 mW (`runs/e10_e11_t18_closure.rst`,
+`runs/excerpts/pol_part_e12_signoff.txt`). The top `nith_pol` of run T20,
+built by make at commit 6598f67 on E12's views with a second timing ECO
+round, gave SIGNOFF PASS with 30 checks passed in a complete run at commit
+b2d41e9 (`signoff run -j 8 --record`, 4,063 s; `runs/t20_top_second_eco.rst`,
+`runs/excerpts/nith_pol_t20_signoff.txt`): setup +0.126 ns and hold
++0.047 ns, func port skew 0.486 ns (limit 0.5), DRC and LVS clean, antenna,
+electrical, IR (0.330%), 89.86 mW.
 
-The top's run T19 (`runs/t19_top_closure.rst`) is the first top built by
-make on E12's views, from its synthesis to its ECO's GDS, and the first
-with a complete sign-off run since T14 (`signoff run -j 8 --record`, 5,371
-s; excerpt in `runs/excerpts/nith_pol_t19_signoff.txt`). What T18's
-sign-off had missed is mended at its causes: the north counter memory's
-clock now comes from a tree net 0.27 ns earlier (its read bits had failed
-by 0.29 ns), the scan inputs' setup into the partitions is false in the
-functional and MBIST modes, whose premise `scripts/check_scan_in_loads.py`
-checks on the final netlists, the clock buffer at fanout 16 has a twin,
-and the top's fill is kept off the partition copies in the GDS too (T18's
-GDS had kept all 71,077 shapes that the flow had removed from its
-database, and 8,820 fill markers at the copies' edges). On T19, DRC and
-LVS are clean, electrical, clocks (functional port skew 0.491 ns against
-0.5), antenna, IR and the constraint checks pass, and hold is met. The
-block still misses setup by 0.237 ns at the slow corner on 83 endpoints,
-all slot registers of the merge's order queue fed from the west edge
-register through the intake, whose clock gates clock them 0.96 ns before
-that register, and the top's decap is 3.97% against 4%. The full run's
-verdict was SIGNOFF FAIL, also on three items that later `--only` runs
-show passing after their causes were mended (the scan inputs' crossing
-entry, the bench's macro names on gate-level netlists, and four pending
-rows under which nothing failed any more). The items still open are in
-`signoff/pending` and the table below.
+T19 had missed setup by 0.237 ns on 83 order-queue slot registers, whose
+paths the first ECO round had estimated as met before its reroute. The
+second round repairs on the first round's extraction, routes 620 nets
+again (3,320 in the first), bounds the reset tree into the partitions for
+the recovery paths that the partition's view under-states (flat timing of
+T19: -0.122 ns, T20: +0.24 ns), and puts decap back into free rows ahead of
+its reroute (3.97% in T19, 4.56% in T20). Every own check of `make
+signoff` passes on T20 and E12; a stricter antenna deck from the sign-off
+notes still flags two gates inside the partition copies over its
+tolerance (`signoff/pending`). Neither level's result comes from one `make
+signoff` on a clean checkout: each stage was built by make in this
+machine's build folder across several sessions, and the release run
+(`make signoff` from a clean clone, then `signoff run --release`) has not
+been made.
 
 ## Targets
 
@@ -61,7 +59,7 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Full load carried (108 M/s offered) | no growing backlog | 108.11 of 108.03 M/s | same |
 | Partition latency | <= 11 cycles | 9 cycles | partition bench, E12, e58eea8 |
 | MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | sign-off of the top, 5b740d7 |
-| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh`, T19 with E12, 911de91 (T15 the same) |
+| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh`, T20 with E12, 6598f67 (T19 the same) |
 | Partition routed setup, slow corner, sign-off | >= 0 ns | +0.102 ns (E10: +0.121 ns; E8: -0.037 ns, 1 endpoint) | E12, e58eea8 |
 | Partition routed hold, every corner, sign-off | >= 0 ns | met (0.072 ns; E11: 0.078 ns, E10: 0.018 ns) | E12, e58eea8 |
 | Partition clock port skew, sign-off | <= 0.5 ns | 0.398 ns at the slow corner, after the ECO's latency chain cuts (E10: 0.395 ns; E8: 0.516 ns) | E12, e58eea8 |
@@ -76,32 +74,32 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Partition spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | passes: 2.67% in 70 groups, reach 117.6 um (E8: group 22 at 60.5 um) | `scripts/check_decap_spares.py`, E12, e58eea8 |
 | Partition decap | >= 4% | 4.82% | same |
 | Partition IR and strap current | within the shares | 0.095% at 1.25 x full load against 0.75%, worst share Metal1 0.10 of its limit | `scripts/check_ir_em.py`, E12, e58eea8 |
-| Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E12, top T19; 2,478 flops on the longest chain) | `make check-scan`'s commands, T19, 911de91 |
+| Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E12, top T20; 2,478 flops on the longest chain) | `make top-scan`, T20, 6598f67 |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
 | Top after clock tree | >= 0 ns | -0.012 ns, 1 endpoint (T18: -0.473 ns; T16: -1.203 ns) | T19, 8a75851 |
 | Top at global route | >= 0 ns | setup -0.876 ns, hold -0.346 ns (T18: -1.224 ns) | T19, 8a75851 |
 | Top global route overflow | 0 | 0 (T5: 224,094) | T19, 8a75851 |
 | Top detailed route | 0 violations | 0, 3.26 m of wire (T10 on the platform's tracks: 6,688 after 5) | T19, 8a75851 |
-| Top routed setup, slow corner, sign-off | >= 0 ns | -0.237 ns, 83 endpoints (7.709 ns in all), all slot registers of the merge's order queue fed from the west edge register (T18: -0.311 ns over 100; T15: -0.098 ns over 31) | T19, 911de91 |
-| Top routed hold, every corner, sign-off | >= 0 ns | met | T19, 911de91 |
-| Top fanout, slew, capacitance, port buffers, sign-off | no violation | none (T18: one clock buffer at fanout 16) | T19, 911de91 |
-| Top antenna, sign-off | ratio <= 200 | passes (T15: 4 nets over, 209.3 to 551.4) | T19, 911de91 |
-| Top DRC, main rules | clean | clean: no marker on the main, front-end, well and density decks (T18: 8,820 fill markers at the copies' edges and 16,384 off-grid pin markers inside the kit's SRAMs, on E10's partition, which the tool checked inside) | T19, 911de91 |
-| Top LVS | clean | clean, the partition taken from its own passing run | T19, 911de91 |
-| Flat timing, both final netlists | >= 0 ns | slow: func and mbist setup -0.237 ns (the order-queue paths that sign-off names), scan +3.674 ns, hold 0.061 ns; fast: every mode passes, hold 0.041 ns | `scripts/flat_timing.sh`, T19 with E12, 911de91 |
-| Top decap | >= 4% | 3.97%: 6.50% placed at route, and the ECO removed 1,877 decap cells next to the cells it added (T15: 3.55%) | `scripts/check_decap_spares.py`, T19, 911de91 |
+| Top routed setup, slow corner, sign-off | >= 0 ns | +0.126 ns in func and mbist, worst the south counter memory's read into its collar; the order-queue paths of T19 met after the second ECO round (T19: -0.237 ns over 83; T18: -0.311 ns over 100) | T20, b2d41e9 |
+| Top routed hold, every corner, sign-off | >= 0 ns | met, +0.047 ns at the fast corner (T19: +0.041 ns) | T20, b2d41e9 |
+| Top fanout, slew, capacitance, port buffers, sign-off | no violation | none (T18: one clock buffer at fanout 16) | T20, b2d41e9 |
+| Top antenna, sign-off | ratio <= 200 | passes (T15: 4 nets over, 209.3 to 551.4) | T20, b2d41e9 |
+| Top DRC, main rules | clean | clean: no marker on the main, front-end, well and density decks (T19 the same; T18: 8,820 fill markers at the copies' edges and 16,384 off-grid pin markers inside the kit's SRAMs) | T20, b2d41e9 |
+| Top LVS | clean | clean, the partition taken from its own passing run | T20, b2d41e9 |
+| Flat timing, both final netlists | >= 0 ns | passes in every mode at both corners: slow setup +0.102 ns (func, mbist), recovery into the partition copies +0.24 ns, scan +3.676 ns, hold 0.063 ns; fast hold 0.047 ns (T19: -0.237 ns setup and -0.122 ns recovery) | `scripts/flat_timing.sh`, T20 with E12, 6598f67 |
+| Top decap | >= 4% | 4.56%: the second ECO round puts 501 decap cells back into free rows ahead of its reroute (T19: 3.97%, T15: 3.55%) | `scripts/check_decap_spares.py`, T20, 6598f67 |
 | Top spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | passes: 2.23% in 122 groups, reach 119.8 um, no group over 50 um (T15: 10 groups up to 119.5 um) | same |
-| Top IR and strap current | within the share | 0.554% at 1.25 x full load (0.443% at full load) against the top's 1.0%, worst strap 0.24 of its limit | `scripts/check_ir_em.py`, T15, 9e41661 |
-| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py`, T19, 911de91 |
+| Top IR and strap current | within the share | 0.412% at 1.25 x full load (0.330% at full load) against the top's 1.25%, worst segment Metal1 at 0.15 of its limit; 11.25 to 13.66 mA a tap (T15: 0.554%) | `scripts/check_ir_em.py`, `scripts/tap_currents.py`, T20, b2d41e9 |
+| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py`, T20, 6598f67 |
 | Channel between partitions | <= 40 um | 39.48 um | T14, 4359684 |
 | Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 26,948 placed | E12, e58eea8 |
-| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 41,298 final (T15: 40,937) | T19, 911de91 |
+| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 41,363 final (T19: 41,298) | T20, 6598f67 |
 | Partition mutants | 85% / 70% | passed (96.7% / 75.0%) | E12, e58eea8 |
 | Partition coverage | 90% lines and branches | passed (100% / 100%) | E12, e58eea8 |
 | Block mutants | 85% / 70% | 28 of 30 (93.3%) / 18 of 20 (M2: 25 of 30 / 16 of 20) | `--only` run of the top, M3, 5c708ba |
 | Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
-| Idle power | <= 15% of full load | 12.80% of full-load standard-cell power, both final netlists with typical parasitics (T15: 18.54%, with the stock trees) | `scripts/idle_power.sh`, T19 with E12, 911de91 |
+| Idle power | <= 15% of full load | 12.80% of full-load standard-cell power, both final netlists with typical parasitics (T19 the same; T15: 18.54%, with the stock trees) | `scripts/idle_power.sh`, T20 with E12, 6598f67 |
 
 ## Status
 
@@ -109,32 +107,32 @@ Closed: the specification, interface datasheet and review table; the reference
 model; the RTL of both levels, frozen (below); both benches; the four-state
 check; the MBIST fault test; scan chains of both levels with the shift
 simulation passing on all 20; both levels built by make from committed files
-to their final GDS, ECO stages included (E8 to E12, T16 to T19); the
+to their final GDS, ECO stages included (E8 to E12, T16 to T20); the
 partition's sign-off, SIGNOFF PASS with 30 checks (run E12), with
 `scripts/check_decap_spares.py` and `scripts/check_ir_em.py` passing on it;
-the top's DRC, LVS, levels, antenna, electrical, clocks, IR and constraint
-checks on T19; idle power within its limit on both final netlists (T19);
+the top's sign-off, SIGNOFF PASS with 30 checks (run T20), with every own
+check of `make signoff` passing on T20 and E12 (flat timing, decap and
+spares, IR and strap current, TM2.bR, MBIST and scan on the final netlists,
+four-state, idle power 12.80% of full load);
 the block mutants (28 of 30, run M3); the hand-off views (`make handoff`,
-`doc/handoff.rst`) built from E12 and T19, whose completeness check passes
+`doc/handoff.rst`) built from E12 and T20, whose completeness check passes
 on both levels; CI.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top setup (T19): -0.237 ns over 83 order-queue slot registers, hold met.
-  The ECO's repair reached -0.039 ns on its own estimate and its reroute
-  lost the rest; the partition closed the same loss with a second ECO
-  round (E11), which the top does not have yet.
-- Flat timing (T19 with E12): the same -0.237 ns in func and mbist at the
-  slow corner, and a recovery miss of 0.12 ns from the top's reset
-  synchronizer into one partition's collar registers, which the top's
-  sign-off through the partition's view does not see; the fast corner and
-  scan mode pass.
-- Top decap (T19): 3.97% against 4%; the ECO removes the decap next to the
-  cells it adds, and its refill stops with DPL-0054.
-- Strict antenna deck (T19): 10 gate positions, all inside partition copies (six of them the net that the partition alone shows at 203.1); the top's own logic has none (T15: 13 gates).
+- Strict antenna deck (T20): 12 gate positions; two gates beside the
+  partition copies' spine edges read cumulative ratios of 270.9 and 308.8,
+  over the 220 that the sign-off notes let stand, and are not traced; the
+  rest read up to 202.5 (T19: the same two positions over).
+- The partition's slow view asks 1.742 ns of setup at `rst_n`, where the
+  partition's own timing of its recovery paths asks 2.03 ns; the top's
+  second ECO round bounds its reset tree for it (`flow/nith_pol/eco2.sdc`),
+  and the view is not mended.
+- The RTL assertion in `rtl/bist_collar.sv` has no reset qualifier; the
+  bench turns assertions off until the power-on reset is released (T20's
+  gate-level run failed seed 1 inside the reset before that).
 - Release 1.0: no `make signoff` from a clean clone has been run, and no
-  `signoff run --release`; the block is not signed off, so no release is
-  named.
+  `signoff run --release`, so no release is named.
 
 RTL freeze: the RTL is frozen at commit 8a5e9c4, the last commit that
 changed `rtl/`. The runs since (R4, E2 to E7, T3 to T15) called for no RTL
@@ -184,10 +182,13 @@ all 20 chains), `make check-floorplan`, `scripts/check_decap_spares.py`,
 `scripts/check_ir_em.py`, `scripts/check_tm2_spacing.py`, `scripts/flat_timing.sh`,
 `scripts/clock_slew.tcl`, `scripts/idle_power.sh` (with `scripts/slash_names.sh`),
 `scripts/mbist_final.sh`, `scripts/check_scan_in_loads.py` (the premise of the
-scan inputs' functional false path, on both final netlists) and
+scan inputs' functional false path, on both final netlists),
+`scripts/tap_currents.py` (the current through each supply tap) and
 `scripts/check_drc_in_macros.py` (kept for the case that sign-off's DRC checks
-the kit's SRAM cells inside the partition copies, as on T18; T19 has no such
-marker); `tests/layout/run.sh`, `tests/power/names.sh` and
+the kit's SRAM cells inside the partition copies, as on T18; since sign-off
+takes the copies as black boxes, their SRAM cells are not in its checked GDS,
+so `make signoff` no longer runs it, and on T20 it fails for want of them);
+`tests/layout/run.sh`, `tests/power/names.sh`, `tests/power/tap_currents.sh` and
 `tests/scan/scan_in_loads.sh` show the checks failing on bad inputs. The partition's final GDS takes its Activ fill
 from `flow/common/activ_fill.py`, which `make eco` runs after streaming, and
 `make top-gds` runs it on the top without reading the macros' shapes. Flat timing
