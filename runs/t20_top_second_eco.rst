@@ -150,8 +150,14 @@ Gates near (um)              Where           Cumulative  Note
 ===========================  ==============  ==========  ===========================================
 
 The notes let a ratio up to 220 stand. The two gates beside the copies'
-spine edges (the same positions as in T19) are over it and their nets have
-not been traced.
+spine edges (the same positions as in T19) are over it. Read back in the
+final databases, they are the partition's hold buffers on its input ports
+(``hold4238`` on ``bist_cmd[18]`` in ``u_part0``, ``hold4249`` on
+``bist_cmd[15]`` in ``u_part2``), whose top nets run from the MBIST
+controller to all four copies; why the top's diode beside each copy's pin
+does not count for them under this deck has not been traced. The gate in
+the west channel is the input of ``u_intake/hold9905``, a hold delay cell
+on ``word_stamp[11]``.
 
 5. Sign-off of T20
 ==================
@@ -205,8 +211,9 @@ Verdict                                SIGNOFF PASS, 30 checks           SIGNOFF
 - One ``make signoff`` from a clean checkout, and the release run: not made.
   T20's stages were built by make in this machine's build folder, and the
   base top's final stage was stamped anew by hand (section 2).
-- The strict antenna deck's two gates over 220 beside the copies' spine
-  edges (section 4), untraced.
+- The strict antenna deck's two gates over 220, the partition's hold buffers
+  on ``bist_cmd[15]`` and ``bist_cmd[18]`` (section 4); the cause is not
+  traced.
 - The partition's slow view under-states the setup at ``rst_n`` by 0.29 ns
   (section 1); the top's reset bound stands in for it.
 - ``rtl/bist_collar.sv``'s assertion has no reset qualifier; the RTL is

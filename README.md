@@ -120,10 +120,13 @@ on both levels; CI.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Strict antenna deck (T20): 12 gate positions; two gates beside the
-  partition copies' spine edges read cumulative ratios of 270.9 and 308.8,
-  over the 220 that the sign-off notes let stand, and are not traced; the
-  rest read up to 202.5 (T19: the same two positions over).
+- Strict antenna deck (T20): 12 gate positions; two gates inside the
+  partition copies read cumulative ratios of 270.9 and 308.8, over the 220
+  that the sign-off notes let stand: the partition's hold buffers on its
+  `bist_cmd[15]` and `bist_cmd[18]` inputs, whose top nets reach all four
+  copies. Why the top's diodes at the copies' pins do not count for them
+  under that deck is not traced; the rest read up to 202.5 (T19: the same
+  two positions over).
 - The partition's slow view asks 1.742 ns of setup at `rst_n`, where the
   partition's own timing of its recovery paths asks 2.03 ns; the top's
   second ECO round bounds its reset tree for it (`flow/nith_pol/eco2.sdc`),
