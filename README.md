@@ -118,7 +118,7 @@ the block mutants (28 of 30, run M3); the hand-off views (`make handoff`,
 `doc/handoff.rst`) built from E12 and T20, whose completeness check passes
 on both levels; CI.
 
-Open, each listed in `signoff/pending` with its figure:
+Open (the first item is the row in `signoff/pending`):
 
 - Strict antenna deck (T20): 12 gate positions; two gates inside the
   partition copies read cumulative ratios of 270.9 and 308.8, over the 220
