@@ -5,17 +5,21 @@
 # ============================================================================
 """Sums, for each power source that the sign-off configuration names, the
 current of the grid segments that leave the tap's square on its layer,
-along the layer or through a via (NET.current.csv of sign-off's ir folder, in amperes). A tap that no
-segment leaves, a rail without its csv or a row that does not parse stops
-the script with an error, since a zero would read as an idle tap.
+along the layer or through a via (NET.current.csv of sign-off's ir folder,
+in amperes, read by check_ir_em.py's reader). A tap that no segment leaves,
+a rail without its csv or a row that does not parse stops the script with
+an error, since a zero would read as an idle tap.
 
 Usage: tap_currents.py IR_FOLDER --config signoff/nith_pol.toml [--half 5]
 """
 import argparse
-import csv
 import sys
 import tomllib
 from pathlib import Path
+
+# Sign-off's current csv is read as the drop check reads it
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_ir_em import CURRENT_COLUMNS, CheckError, read_rows  # noqa: E402
 
 
 def read_sources(config):
@@ -28,27 +32,20 @@ def read_sources(config):
 
 
 def tap_currents(path, taps, half):
+    try:
+        rows = read_rows(path, CURRENT_COLUMNS)
+    except CheckError as error:
+        sys.exit(f"error: {error}")
     sums = [0.0] * len(taps)
     crossings = [0] * len(taps)
-    with open(path, newline="") as handle:
-        reader = csv.reader(handle)
-        header = next(reader, None)
-        if header is None or len(header) != 7 or header[6].strip() != "Current":
-            sys.exit(f"error: {path}: unexpected header {header}")
-        for number, row in enumerate(reader, start=2):
-            if len(row) != 7:
-                sys.exit(f"error: {path}:{number}: {len(row)} fields")
-            try:
-                layer0, x0, y0, layer1, x1, y1, amps = (
-                    row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5]), float(row[6]))
-            except ValueError:
-                sys.exit(f"error: {path}:{number}: does not parse")
-            for index, (layer, x, y) in enumerate(taps):
-                inside0 = layer0 == layer and abs(x0 - x) <= half and abs(y0 - y) <= half
-                inside1 = layer1 == layer and abs(x1 - x) <= half and abs(y1 - y) <= half
-                if inside0 != inside1:
-                    sums[index] += abs(amps)
-                    crossings[index] += 1
+    for row in rows:
+        for index, (layer, x, y) in enumerate(taps):
+            inside = [row[f"{node} Layer"] == layer
+                      and abs(row[f"{node} X location"] - x) <= half
+                      and abs(row[f"{node} Y location"] - y) <= half for node in ("Node0", "Node1")]
+            if inside[0] != inside[1]:
+                sums[index] += abs(row["Current"])
+                crossings[index] += 1
     return sums, crossings
 
 
