@@ -467,8 +467,10 @@ Release 1.0             No ``make signoff`` from a clean clone has been run, and
 Stricter antenna deck   12 gate positions. Two gates inside the partition copies, the    T20
                         partition's hold buffers on ``bist_cmd[15]`` and
                         ``bist_cmd[18]``, read cumulative ratios of 270.9 and 308.8,
-                        over the 220 that the sign-off notes let stand, for a cause not
-                        traced; the others read up to 202.5
+                        over the 220 that the sign-off notes let stand: the top's route
+                        joins those two pins' diodes through Metal5, which the deck's
+                        Metal4 step does not see (mending it needs a rebuild); the
+                        others read up to 202.5
 Partition view at       The slow view asks 1.742 ns of setup at ``rst_n``, the           E12
 ``rst_n``               partition's own timing 2.03 ns; the top's second ECO round
                         bounds its reset tree for it

@@ -153,11 +153,42 @@ The notes let a ratio up to 220 stand. The two gates beside the copies'
 spine edges (the same positions as in T19) are over it. Read back in the
 final databases, they are the partition's hold buffers on its input ports
 (``hold4238`` on ``bist_cmd[18]`` in ``u_part0``, ``hold4249`` on
-``bist_cmd[15]`` in ``u_part2``), whose top nets run from the MBIST
-controller to all four copies; why the top's diode beside each copy's pin
-does not count for them under this deck has not been traced. The gate in
-the west channel is the input of ``u_intake/hold9905``, a hold delay cell
-on ``word_stamp[11]``.
+``bist_cmd[15]`` in ``u_part2``). The gate in the west channel is the input
+of ``u_intake/hold9905``, a hold delay cell on ``word_stamp[11]``.
+
+Why the pin diodes do not count for the two gates was read afterwards in
+T20's final database with ``scripts/pin_net_layers.tcl`` (each wire segment
+of the top net with its layer). Each of the two top nets serves the pins of
+``u_part0`` and ``u_part2`` from one ``max_cap`` buffer in the spine, and
+each pin has a diode beside it, placed before global routing::
+
+    == u_part0/bist_cmd[18] net net5913
+      pin antenna_in_10/A sg13g2_antennanp at 1498.08 1243.62
+      Metal3 1469.28,1234.38 -> 1473.12,1234.38 (3.84 um)
+      Metal4 1472.64,1222.62 -> 1472.64,1234.38 (11.76 um)
+      Metal4 1473.12,1123.50 -> 1473.12,1222.62 (99.12 um)
+      Metal5 1469.76,1123.50 -> 1473.12,1123.50 (3.36 um)
+      Metal5 1473.12,1234.38 -> 1498.56,1234.38 (25.44 um)
+      Metal4 1498.56,1234.38 -> 1498.56,1244.46 (10.08 um)
+    == u_part2/bist_cmd[15] net net5928
+      pin antenna_in_616/A sg13g2_antennanp at 1487.04 797.58
+      Metal3 1469.28,796.74 -> 1473.60,796.74 (4.32 um)
+      Metal4 1473.60,796.74 -> 1473.60,798.00 (1.26 um)
+      Metal5 1473.60,798.00 -> 1483.46,798.00 (9.86 um)
+      Metal5 1483.46,798.42 -> 1488.00,798.42 (4.54 um)
+      Metal4 1473.60,809.34 -> 1473.60,871.08 (61.74 um)
+      Metal5 1470.24,871.08 -> 1473.60,871.08 (3.36 um)
+
+At both flagged pins the router joined the diode to the net through a
+Metal5 jog, and a second Metal5 jog cuts the pin's Metal4 run off from the
+trunk. At the deck's Metal4 step, which joins layers up to Metal4 only, the
+gate inside the copy therefore sees the pin's Metal3 stub, the top's Metal4
+run to the jog and the partition's own wire, with no diode; the kit's deck
+counts a diode whatever layer joins it. The other pin of ``net5928``
+(``u_part0``) is joined to its diode ``antenna_in_7`` on Metal2 and its gate
+is not flagged. Mending it needs a rebuild: a diode inside the partition
+beside each input pin, joined on the pin's own layer, or the pin diodes'
+joins held to Metal3 and below in the top's route.
 
 5. Sign-off of T20
 ==================
@@ -212,8 +243,9 @@ Verdict                                SIGNOFF PASS, 30 checks           SIGNOFF
   T20's stages were built by make in this machine's build folder, and the
   base top's final stage was stamped anew by hand (section 2).
 - The strict antenna deck's two gates over 220, the partition's hold buffers
-  on ``bist_cmd[15]`` and ``bist_cmd[18]`` (section 4); the cause is not
-  traced.
+  on ``bist_cmd[15]`` and ``bist_cmd[18]`` (section 4): their pins' diodes
+  are joined through Metal5, which the deck's Metal4 step does not see; the
+  mend needs a rebuild.
 - The partition's slow view under-states the setup at ``rst_n`` by 0.29 ns
   (section 1); the top's reset bound stands in for it.
 - ``rtl/bist_collar.sv``'s assertion has no reset qualifier; the RTL is

@@ -123,10 +123,12 @@ Open (the first item is the row in `signoff/pending`):
 - Strict antenna deck (T20): 12 gate positions; two gates inside the
   partition copies read cumulative ratios of 270.9 and 308.8, over the 220
   that the sign-off notes let stand: the partition's hold buffers on its
-  `bist_cmd[15]` and `bist_cmd[18]` inputs, whose top nets reach all four
-  copies. Why the top's diodes at the copies' pins do not count for them
-  under that deck is not traced; the rest read up to 202.5 (T19: the same
-  two positions over).
+  `bist_cmd[15]` and `bist_cmd[18]` inputs. The top's route joins the diode
+  beside each of those two pins through a Metal5 jog, so the deck's Metal4
+  step sees no diode (read in T20's final database with
+  `scripts/pin_net_layers.tcl`); a diode inside the partition at each input
+  pin, or pin diodes joined on Metal3 and below, needs a rebuild. The rest
+  read up to 202.5 (T19: the same two positions over).
 - The partition's slow view asks 1.742 ns of setup at `rst_n`, where the
   partition's own timing of its recovery paths asks 2.03 ns; the top's
   second ECO round bounds its reset tree for it (`flow/nith_pol/eco2.sdc`),
