@@ -89,27 +89,35 @@ $(STAMPS)/part_%.settings: $(PART_CONFIG) FORCE
 # netlist.
 $(STAMPS)/part_synth.sha256: $(call rtl_of,pol_part) $(STAMPS)/part_synth.settings \
 	flow/pol_part/flow.sdc $(PART_SDC) flow/common/synth.tcl
-$(PART)/1_synth.odb: $(STAMPS)/part_synth.sha256
+#
+# Each stage's SDC is written by the stage before it from the constraints
+# as they were then, so from the floorplan on a stage counts the SDC that it
+# reads, as the top's stages do. Run E12's floorplan and placement had read
+# an SDC written before the input delays of rsp_ready and verd_ready went
+# from 5.0 to 3.33 ns, since the floorplan's stamp counted only the
+# synthesized database, which that change left as it was.
+$(PART)/1_synth.odb $(PART)/1_synth.sdc &: $(STAMPS)/part_synth.sha256
 	$(call orfs,pol_part) do-yosys-canonicalize do-yosys do-1_synth
 
-$(STAMPS)/part_floorplan.sha256: $(PART)/1_synth.odb $(STAMPS)/part_floorplan.settings flow/common/scan_setup.tcl \
-	flow/pol_part/pins.tcl flow/pol_part/floorplan.tcl flow/pol_part/pdn.tcl flow/pol_part/tracks.tcl
-$(PART)/2_floorplan.odb: $(STAMPS)/part_floorplan.sha256
+$(STAMPS)/part_floorplan.sha256: $(PART)/1_synth.odb $(PART)/1_synth.sdc $(STAMPS)/part_floorplan.settings \
+	flow/common/scan_setup.tcl flow/pol_part/pins.tcl flow/pol_part/floorplan.tcl flow/pol_part/pdn.tcl \
+	flow/pol_part/tracks.tcl
+$(PART)/2_floorplan.odb $(PART)/2_floorplan.sdc &: $(STAMPS)/part_floorplan.sha256
 	$(call orfs,pol_part) do-floorplan
 
-$(STAMPS)/part_gp.sha256: $(PART)/2_floorplan.odb $(STAMPS)/part_place.settings flow/pol_part/place.tcl \
-	flow/pol_part/regions.tcl
+$(STAMPS)/part_gp.sha256: $(PART)/2_floorplan.odb $(PART)/2_floorplan.sdc $(STAMPS)/part_place.settings \
+	flow/pol_part/place.tcl flow/pol_part/regions.tcl
 $(PART)/3_3_place_gp.odb: $(STAMPS)/part_gp.sha256
 	$(call orfs,pol_part) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(STAMPS)/part_place.sha256: $(PART)/3_3_place_gp.odb $(STAMPS)/part_place.settings \
+$(STAMPS)/part_place.sha256: $(PART)/3_3_place_gp.odb $(PART)/2_floorplan.sdc $(STAMPS)/part_place.settings \
 	flow/common/supplies.tcl flow/pol_part/unregion.tcl flow/common/spares.tcl
-$(PART)/3_5_place_dp.odb: $(STAMPS)/part_place.sha256
+$(PART)/3_5_place_dp.odb $(PART)/3_place.sdc &: $(STAMPS)/part_place.sha256
 	$(call orfs,pol_part) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 
 # The clock tree starts from 3_place.odb, which therefore holds the repaired
 # database rather than the stock copy of the detailed placement.
-$(STAMPS)/part_repair.sha256: $(PART)/3_5_place_dp.odb $(STAMPS)/part_place.settings \
+$(STAMPS)/part_repair.sha256: $(PART)/3_5_place_dp.odb $(PART)/3_place.sdc $(STAMPS)/part_place.settings \
 	flow/common/supplies.tcl flow/common/place_repair.tcl
 $(PART)/3_place.odb: $(STAMPS)/part_repair.sha256
 	$(call orfs,pol_part) run RUN_SCRIPT=flow/common/place_repair.tcl \
