@@ -441,11 +441,16 @@ The figures below rest on an abstract or on one corner, and are estimates.
 - The top's slack (T20: setup +0.126 ns, hold +0.047 ns) is timed through
   the partition's timing models, which were written from E12's extraction
   scaled per corner as sign-off scales it, and any timing view written from
-  the top rests on the same models. The slow model asks 1.742 ns of setup
-  at ``rst_n`` where the partition's own timing of its recovery paths asks
-  2.03 ns. Flat timing of both final netlists gives setup +0.102 ns at the
-  slow corner, recovery into the copies +0.24 ns, and hold +0.047 ns at the
-  fast corner (T20).
+  the top rests on the same models. The models leave out the partition's
+  derates (run H2): each input's setup and hold arc is short by 5% of the
+  partition's internal path and clock, at the slow corner up to 0.291 ns of
+  setup (``rst_n``: 1.742 ns against 2.033 ns) and 0.198 ns of hold, at the
+  fast corner up to 0.107 ns and 0.084 ns. The hand-off Liberty of both
+  levels is written by the same command (``scripts/handoff/liberty.tcl``),
+  so its input arcs leave out the derates in the same way; the block's own
+  input gaps were not measured. Flat timing of both final netlists gives
+  setup +0.102 ns at the slow corner, recovery into the copies +0.24 ns,
+  and hold +0.047 ns at the fast corner (T20).
 - Power, supply current and static drop (section 2.2) are computed at the
   typical corner only, with each partition copy at its own run's power.
 - Idle power (12.80% of full load, T20) uses the typical parasitics.
@@ -471,9 +476,10 @@ Stricter antenna deck   12 gate positions. Two gates inside the partition copies
                         joins those two pins' diodes through Metal5, which the deck's
                         Metal4 step does not see (mending it needs a rebuild); the
                         others read up to 202.5
-Partition view at       The slow view asks 1.742 ns of setup at ``rst_n``, the           E12
-``rst_n``               partition's own timing 2.03 ns; the top's second ECO round
-                        bounds its reset tree for it
+Partition views         The views leave out the partition's derates: input setup arcs    H2
+                        short by up to 0.291 ns (``rst_n``) and hold arcs by up to
+                        0.198 ns at the slow corner; the top's second ECO round bounds
+                        its reset tree for ``rst_n``, and flat timing passes
 ======================  ===============================================================  ======
 
 T20's complete sign-off passes every check, among them DRC, LVS, levels,

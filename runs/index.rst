@@ -74,4 +74,5 @@ T18   nith_pol   make to ECO on E10 views    -1.270 fin  -          -0.378     0
 E12   pol_part   kept wire, SIGNOFF PASS     0.102       -          0.072      0       clean     -     26,948 final           ``e10_e11_t18_closure``
 T19   nith_pol   make to GDS, full sign-off  -0.237      -7.709     0.041      0       clean     -     41,298 final           ``t19_top_closure``
 T20   nith_pol   second ECO, SIGNOFF PASS    0.126       -          0.047      0       clean     -     41,363 final           ``t20_top_second_eco``
+H2    pol_part   views against derated STA   -           -          -          -       -         -     -                      ``h2_partition_view_derates``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================

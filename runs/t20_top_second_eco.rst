@@ -38,7 +38,8 @@ own STA sessions on T19's final database with sign-off's slow extraction.
   clocked 2.10 ns after it, with 0.34 ns of recovery time, which asks
   2.03 ns. A view written again in a scratch session with the same inputs
   gave 1.742 ns again; why ``write_timing_model`` gives 0.29 ns less than
-  the partition's own timing was not found.
+  the partition's own timing was not found here. Run H2 later found it:
+  the views leave out the partition's derates.
 
 2. Changes
 ==========

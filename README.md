@@ -129,10 +129,14 @@ Open (the first item is the row in `signoff/pending`):
   `scripts/pin_net_layers.tcl`); a diode inside the partition at each input
   pin, or pin diodes joined on Metal3 and below, needs a rebuild. The rest
   read up to 202.5 (T19: the same two positions over).
-- The partition's slow view asks 1.742 ns of setup at `rst_n`, where the
-  partition's own timing of its recovery paths asks 2.03 ns; the top's
-  second ECO round bounds its reset tree for it (`flow/nith_pol/eco2.sdc`),
-  and the view is not mended.
+- The partition's timing views leave out its derates (`write_timing_model`
+  ignores `set_timing_derate`; run H2): every input setup and hold arc is
+  short by 5% of the partition's internal path and clock, at the slow
+  corner up to 0.291 ns of setup (`rst_n`: 1.742 ns against the partition's
+  own 2.033 ns) and 0.198 ns of hold, at the fast corner up to 0.107 and
+  0.084 ns. Flat timing reads the derates and passes on T20; the top's
+  second ECO round bounds its reset tree for `rst_n` (`flow/nith_pol/eco2.sdc`),
+  and the views are not mended.
 - The RTL assertion in `rtl/bist_collar.sv` has no reset qualifier; the
   bench turns assertions off until the power-on reset is released (T20's
   gate-level run failed seed 1 inside the reset before that).
