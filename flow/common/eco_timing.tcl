@@ -176,7 +176,16 @@ proc eco_add_diodes {block pins} {
       utl::error FLW 917 "No instance for antenna pin $pin"
     }
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    # Numbers go on past any diode of an earlier round, whose names this
+    # round would otherwise take again (dbInst_create then returns NULL: the
+    # top's second round, run T20's first try)
+    while {[$block findInst eco_diode_$::eco_diodes] ne "NULL"} {
+      incr ::eco_diodes
+    }
     set diode [odb::dbInst_create $block $master eco_diode_$::eco_diodes]
+    if {$diode eq "NULL"} {
+      utl::error FLW 919 "Antenna diode eco_diode_$::eco_diodes could not be created"
+    }
     incr ::eco_diodes
     lassign [$inst getLocation] x y
     $diode setLocation $x $y

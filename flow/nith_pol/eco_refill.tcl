@@ -163,12 +163,12 @@ proc refill_decap {} {
   check_placement
 }
 
-# The script names the diodes of its later antenna rounds eco_diode_0 on,
+# The script named the diodes of its later antenna rounds eco_diode_0 on,
 # in every round, so the second round's first diode met the first round's
 # eco_diode_0 and odb returned no instance (run T20, first try). The first
 # round's diodes take a name of their own here, ahead of the reroute, which
-# then routes their nets again; the script is left as it is, since the
-# partition's signed-off rounds are built from it.
+# then routes their nets again. The script now numbers past the names it
+# finds, so this renaming only keeps each round's diodes apart by name.
 proc rename_round_diodes {} {
   set block [ord::get_db_block]
   set renamed 0
