@@ -47,7 +47,12 @@ tolerance (`signoff/pending`). Neither level's result comes from one `make
 signoff` on a clean checkout: each stage was built by make in this
 machine's build folder across several sessions, and the release run
 (`make signoff` from a clean clone, then `signoff run --release`) has not
-been made.
+been made. A clean build showed that E12 cannot be rebuilt exactly from
+committed files: its floorplan and placement read an SDC written before the
+input delays of `rsp_ready` and `verd_ready` went from 5.0 to 3.33 ns,
+because the partition's floorplan stamp did not count the SDC (the stamps
+count it since commit 553aba4). The clock tree and every later stage, and
+sign-off, read the current constraints.
 
 ## Targets
 
