@@ -68,6 +68,7 @@ SETTINGS_final     := $(COMMON_SETTINGS)|Finishing
 SETTINGS_eco       := $(COMMON_SETTINGS)|Timing ECO
 SETTINGS_eco2      := $(COMMON_SETTINGS)|Timing ECO|Second ECO round
 SETTINGS_keep      := $(COMMON_SETTINGS)|Kept wires
+SETTINGS_eco3      := $(COMMON_SETTINGS)|Timing ECO|Third ECO round
 
 define write_settings
 	@mkdir -p $(@D)
@@ -171,13 +172,18 @@ $(PART)/6_final.gds: $(STAMPS)/part_final.sha256
 # and a scan input whose buffer the repair took away (run E10). Its
 # settings are the config's second-round section. The nets named in the
 # config's kept-wires section then take their wires back from the first
-# round (variant eco2w, flow/common/keep_wires.tcl), and that layout is the
-# one that sign-off, the views and the hand-off read.
+# round (variant eco2w, flow/common/keep_wires.tcl). A third round (eco3)
+# repairs on that layout's extraction and routes again the nets that the
+# second round's detailed route left in violation; its layout is the one
+# that sign-off, the views and the hand-off read.
 PART_ECO1         := build/pol_part/results/$(PLATFORM)/pol_part/eco
 PART_ECO1_REPORTS := build/pol_part/reports/$(PLATFORM)/pol_part/eco
 PART_ECO2         := build/pol_part/results/$(PLATFORM)/pol_part/eco2
-PART_ECO          := build/pol_part/results/$(PLATFORM)/pol_part/eco2w
-PART_ECO_REPORTS  := build/pol_part/reports/$(PLATFORM)/pol_part/eco2w
+PART_ECO2_REPORTS := build/pol_part/reports/$(PLATFORM)/pol_part/eco2
+PART_ECO2W        := build/pol_part/results/$(PLATFORM)/pol_part/eco2w
+PART_ECO2W_REPORTS:= build/pol_part/reports/$(PLATFORM)/pol_part/eco2w
+PART_ECO          := build/pol_part/results/$(PLATFORM)/pol_part/eco3
+PART_ECO_REPORTS  := build/pol_part/reports/$(PLATFORM)/pol_part/eco3
 ECO_INPUTS := flow/common/eco_timing.tcl flow/pol_part/grt.tcl flow/common/macro_clocks.tcl flow/common/clock_trim.tcl \
 	flow/common/spef_scale.py flow/pol_part/flow.sdc constraints/pol_part/func.sdc
 
@@ -195,6 +201,17 @@ define eco_round
 	$(4) FLOW_VARIANT=$(3) run RUN_SCRIPT=flow/common/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco
 endef
+
+# The detailed router of an ECO round may end its iterations with
+# violations and go on (run E13's second round: a Metal5 short to VDD that
+# sign-off then found). A level's last round must leave its violation
+# report empty; its database is then kept under another name, so that make
+# does not take it for a result.
+router_clean = test -f $(1) && if grep -q 'violation type' $(1); then \
+	  echo "$(1) lists router violations" >&2; mv $@ $@.violations; exit 1; fi
+
+$(PART_ECO2_REPORTS)/5_eco_drc.rpt: $(PART_ECO2)/5_route.odb
+	test -f $@
 
 $(STAMPS)/part_eco.sha256: $(PART)/6_final.gds $(STAMPS)/part_route.settings $(STAMPS)/part_final.settings $(STAMPS)/part_eco.settings \
 	$(ECO_INPUTS)
@@ -237,7 +254,7 @@ $(PART_ECO2)/5_route.odb: $(STAMPS)/part_eco2.sha256
 
 $(STAMPS)/part_keep.sha256: $(PART_ECO2)/5_route.odb $(PART_ECO1)/5_route.odb $(STAMPS)/part_keep.settings \
 	flow/common/keep_wires.tcl
-$(PART_ECO)/5_route.odb: $(STAMPS)/part_keep.sha256
+$(PART_ECO2W)/5_route.odb: $(STAMPS)/part_keep.sha256
 	mkdir -p $(@D)
 	rm -f $@
 	cp $(PART_ECO2)/5_route.odb $(@D)/5_3_keep_input.odb
@@ -245,10 +262,27 @@ $(PART_ECO)/5_route.odb: $(STAMPS)/part_keep.sha256
 	$(call orfs,pol_part) FLOW_VARIANT=eco2w run RUN_SCRIPT=flow/common/keep_wires.tcl \
 	  RUN_LOG_NAME_STEM=5_5_keep_wires KEEP_WIRES_FROM=$(abspath $(PART_ECO1))/5_route.odb
 
-$(STAMPS)/part_eco2_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
+$(STAMPS)/part_eco2_final.sha256: $(PART_ECO2W)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
-$(PART_ECO)/6_final.gds: $(STAMPS)/part_eco2_final.sha256
-	$(call part_final_gds,eco2w,$(PART_ECO_REPORTS))
+$(PART_ECO2W)/6_final.gds: $(STAMPS)/part_eco2_final.sha256
+	$(call part_final_gds,eco2w,$(PART_ECO2W_REPORTS))
+
+$(PART_ECO2W)/6_final.spef: $(PART_ECO2W)/6_final.gds
+	test -f $@
+
+# The third round reads the second round's router report for the nets that
+# it routes again
+$(STAMPS)/part_eco3.sha256: $(PART_ECO2W)/6_final.spef $(PART_ECO2_REPORTS)/5_eco_drc.rpt $(STAMPS)/part_eco.settings \
+	$(STAMPS)/part_eco3.settings $(ECO_INPUTS) flow/pol_part/eco_drc_nets.tcl
+$(PART_ECO)/5_route.odb: $(STAMPS)/part_eco3.sha256
+	$(call eco_round,$(PART_ECO2W),$(PART_ECO2W)/6_final.spef,eco3,$(call orfs,pol_part) \
+	  ECO_DRC_REPORT=$(abspath $(PART_ECO2_REPORTS))/5_eco_drc.rpt)
+	$(call router_clean,$(PART_ECO_REPORTS)/5_eco_drc.rpt)
+
+$(STAMPS)/part_eco3_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
+	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
+$(PART_ECO)/6_final.gds: $(STAMPS)/part_eco3_final.sha256
+	$(call part_final_gds,eco3,$(PART_ECO_REPORTS))
 
 $(PART_ECO)/6_final.odb $(PART_ECO)/6_final.spef: $(PART_ECO)/6_final.gds
 	test -f $@

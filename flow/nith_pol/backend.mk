@@ -88,6 +88,7 @@ $(STAMPS)/top_eco2.sha256: $(TOP_ECO1)/6_final.spef $(STAMPS)/top_route.settings
 	$(STAMPS)/top_eco2.settings $(TOP_ECO_SCRIPTS) flow/nith_pol/eco_refill.tcl flow/nith_pol/eco2.sdc
 $(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco2.sha256
 	$(call eco_round,$(TOP_ECO1),$(TOP_ECO1)/6_final.spef,eco2,$(top_orfs))
+	$(call router_clean,$(TOP_ECO_REPORTS)/5_eco_drc.rpt)
 
 $(STAMPS)/top_eco2_final.sha256: $(TOP_ECO)/5_route.odb $(TOP_FINAL_INPUTS)
 $(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco2_final.sha256

@@ -196,6 +196,21 @@ export ECO_INPUT_PORTS         = scan_in*
 endif
 
 # ----------------------------------------------------------------------------
+# Third ECO round
+# ----------------------------------------------------------------------------
+# The third round (FLOW_VARIANT eco3) starts from the kept-wire layout and
+# reads its final extraction. Run E13's sign-off read one endpoint 0.5 ps
+# short of setup, where the second round's repair had estimated +0.021 ns,
+# so setup is repaired to 0.02 ns over. The hook routes again the nets that
+# the second round's detailed route left in violation (a Metal5 short to
+# VDD in E13), named by that round's report (flow/pol_part/eco_drc_nets.tcl).
+ifeq ($(FLOW_VARIANT),eco3)
+export ECO_SETUP_MARGIN        = 0.02
+export ECO_INPUT_PORTS         = scan_in*
+export PRE_GLOBAL_ROUTE_TCL    = $(PART_DIR)/eco_drc_nets.tcl
+endif
+
+# ----------------------------------------------------------------------------
 # Kept wires
 # ----------------------------------------------------------------------------
 # Nets that take their wires back from the first ECO round after the second
