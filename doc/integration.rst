@@ -466,9 +466,11 @@ figure.
 ======================  ===============================================================  ======
 Item                    State                                                            Run
 ======================  ===============================================================  ======
-Release 1.0             No ``make signoff`` from a clean clone has been run, and no      -
-                        ``signoff run --release``; each stage of T20 and E12 was built
-                        by make in one build folder over several sessions
+Release 1.0             The release build (``make -k signoff`` from a clean clone) has   E14
+                        signed off the partition as E14 (a third ECO round after E13
+                        failed); the top on E14's views, its sign-off and ``signoff run
+                        --release`` have not finished. E12's placement read a stale
+                        SDC, so E12 and T20 cannot be rebuilt from committed files
 Stricter antenna deck   12 gate positions. Two gates inside the partition copies, the    T20
                         partition's hold buffers on ``bist_cmd[15]`` and
                         ``bist_cmd[18]``, read cumulative ratios of 270.9 and 308.8,

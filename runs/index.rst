@@ -75,4 +75,6 @@ E12   pol_part   kept wire, SIGNOFF PASS     0.102       -          0.072      0
 T19   nith_pol   make to GDS, full sign-off  -0.237      -7.709     0.041      0       clean     -     41,298 final           ``t19_top_closure``
 T20   nith_pol   second ECO, SIGNOFF PASS    0.126       -          0.047      0       clean     -     41,363 final           ``t20_top_second_eco``
 H2    pol_part   views against derated STA   -           -          -          -       -         -     -                      ``h2_partition_view_derates``
+E13   pol_part   clean build, sign-off FAIL  -0.0005     -          0.074      0       1 short   -     27,003 final           ``e13_e14_release_build``
+E14   pol_part   third ECO, SIGNOFF PASS     0.087       -          0.082      0       clean     -     27,020 final           ``e13_e14_release_build``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================

@@ -54,6 +54,17 @@ because the partition's floorplan stamp did not count the SDC (the stamps
 count it since commit 553aba4). The clock tree and every later stage, and
 sign-off, read the current constraints.
 
+**The release build is under way.** `make -k signoff` in a fresh clone with
+an empty build folder rebuilt the partition as run E13, whose sign-off
+failed on a 0.5 ps setup miss and a Metal5 short that its second ECO
+round's router had left; a third ECO round (commit 83286ca) gave run E14,
+SIGNOFF PASS with 30 checks: setup +0.087 ns, hold +0.082 ns, clock port
+skew 0.385 ns, DRC and LVS clean, 17.24 mW
+(`runs/e13_e14_release_build.rst`, `runs/excerpts/pol_part_e14_signoff.txt`).
+The top on E14's views (T21), its sign-off, the own checks that need it,
+the hand-off and `signoff run --release` have not finished. The figures in
+the table below are still those of E12 and T20.
+
 ## Targets
 
 Each figure names its run (see `runs/index.rst`) and the commit it was measured on.
@@ -180,7 +191,8 @@ as signed off.
 runs the sign-off function checks of both levels, the partition flow through global
 placement and repair, the early sign-off of both levels, the floorplan check and the
 four-state simulation. `make gds` takes the partition to GDS, `make eco` repairs the
-routed partition and streams the final GDS, `make signoff-pol_part` signs it off,
+routed partition in three rounds, with the clock wire of the first kept
+after the second, and streams the final GDS, `make signoff-pol_part` signs it off,
 `make top-gds` takes the top to GDS, `make top-eco` repairs the routed top in two
 rounds (flow/common/eco_timing.tcl, as for the partition; `make top-eco1` stops
 after the first) and streams its final GDS,
@@ -197,7 +209,10 @@ all 20 chains), `make check-floorplan`, `scripts/check_decap_spares.py`,
 `scripts/clock_slew.tcl`, `scripts/idle_power.sh` (with `scripts/slash_names.sh`),
 `scripts/mbist_final.sh`, `scripts/check_scan_in_loads.py` (the premise of the
 scan inputs' functional false path, on both final netlists),
-`scripts/tap_currents.py` (the current through each supply tap) and
+`scripts/tap_currents.py` (the current through each supply tap),
+`scripts/pin_net_layers.tcl` (the layers of a top net at a copy's pin),
+`scripts/view_derate_gap.tcl` with `scripts/view_derate_summary.py` (the
+partition views' input arcs against the partition's derated timing) and
 `scripts/check_drc_in_macros.py` (kept for the case that sign-off's DRC checks
 the kit's SRAM cells inside the partition copies, as on T18; since sign-off
 takes the copies as black boxes, their SRAM cells are not in its checked GDS,
