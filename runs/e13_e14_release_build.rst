@@ -160,6 +160,13 @@ Verdict                 PASS             FAIL (3 checks)  PASS
 The worst setup path of E14 is ``u_flow_window/select[0]`` to
 ``u_flow_ewma/expired``, the same pair of registers as E13's miss.
 
+The partition's own checks of ``make signoff`` (``check-layout``) then
+passed on E14, from the same make log::
+
+    PASS  layout cases
+    PASS  decap_spares  decap 4.81%, spares 2.67% in 70 groups of 428659 um2 of cells, reach 117.6 um at (592.6, 843.8) over 55008 points at 5 um
+    PASS  ir_em  drop 0.076% at full load (sign-off 0.076%), 0.095% at x1.25 against 0.750%; 0 current misses at x1.25 in 316742 grid segments (26585 inside cell pins not judged), worst share of limit: Metal1 0.10, Via1 0.02, Via2 0.02, Via3 0.02, Via4 0.02, Metal5 0.01, TopVia1 0.02, TopMetal1 0.00
+
 6. Still open in the release build
 ==================================
 
