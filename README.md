@@ -9,9 +9,10 @@ in descriptor order, at up to 120 M descriptors/s. It is built in IHP SG13G2 at
 
 ![Routed partition](doc/images/pol_part_layout.png)
 
-The picture is the partition's signed-off layout of run E12 (GDS), built
-by make at commit e58eea8, with the four table macros stacked against the west
-edge and the logic bands between them.
+The picture is the partition's signed-off layout of run E14 (GDS), built
+by the release build's make at commit 83286ca (`flow/common/layout_picture.py`,
+the Makefile's picture rule), with the four table macros stacked against the
+west edge and the logic bands between them.
 
 ![Routed top](doc/images/nith_pol_final.png)
 
