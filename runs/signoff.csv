@@ -17,15 +17,15 @@ nith_pol,synth_cells,27611
 nith_pol,timed_endpoints,80709
 nith_pol,wire_length_um,3.2872e+06
 pol_part,bench_latency_cycles,9
-pol_part,cell_area_um2,427658
+pol_part,cell_area_um2,428659
 pol_part,core_area_um2,1.37077e+06
 pol_part,die_area_um2,1.42167e+06
 pol_part,excepted_endpoints,0
 pol_part,exceptions,3
-pol_part,hold_slack_ns,0.071646
+pol_part,hold_slack_ns,0.082436
 pol_part,period_ns,8.333
 pol_part,power_mw,17.2353
-pol_part,setup_slack_ns,0.102138
+pol_part,setup_slack_ns,0.086746
 pol_part,synth_cells,20718
 pol_part,timed_endpoints,27758
-pol_part,wire_length_um,1.74629e+06
+pol_part,wire_length_um,1.74979e+06
