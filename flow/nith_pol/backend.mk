@@ -86,19 +86,41 @@ $(TOP_ECO1)/6_final.spef: $(TOP_ECO1)/6_final.gds
 # cleared.
 $(STAMPS)/top_eco2.sha256: $(TOP_ECO1)/6_final.spef $(STAMPS)/top_route.settings $(STAMPS)/top_eco.settings \
 	$(STAMPS)/top_eco2.settings $(TOP_ECO_SCRIPTS) flow/nith_pol/eco_refill.tcl flow/nith_pol/eco2.sdc
-$(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco2.sha256
+$(TOP_ECO2)/5_route.odb: $(STAMPS)/top_eco2.sha256
 	$(call eco_round,$(TOP_ECO1),$(TOP_ECO1)/6_final.spef,eco2,$(top_orfs))
+	$(call router_clean,$(TOP_ECO2_REPORTS)/5_eco_drc.rpt)
+
+$(STAMPS)/top_eco2_final.sha256: $(TOP_ECO2)/5_route.odb $(TOP_FINAL_INPUTS)
+$(TOP_ECO2)/6_final.gds: $(STAMPS)/top_eco2_final.sha256
+	$(call top_final_gds,FLOW_VARIANT=eco2,$(TOP_ECO2_REPORTS))
+
+$(TOP_ECO2)/6_final.spef: $(TOP_ECO2)/6_final.gds
+	test -f $@
+
+# A third round (eco3) runs the same script on the second round's routed
+# layout with the second round's final extraction. Sign-off of the second
+# round (run T21) missed setup by 6 ps at one clock-gate enable in the
+# distributor's queue, where that round's repair had stopped at +0.025 ns
+# on a counter-memory path that it could not improve. Its settings are the
+# config's third-round section; its hook (flow/nith_pol/eco3_refill.tcl)
+# refills decap as the second round's does.
+$(STAMPS)/top_eco3.sha256: $(TOP_ECO2)/6_final.spef $(STAMPS)/top_route.settings $(STAMPS)/top_eco.settings \
+	$(STAMPS)/top_eco3.settings $(TOP_ECO_SCRIPTS) flow/nith_pol/eco_refill.tcl flow/nith_pol/eco3_refill.tcl \
+	flow/nith_pol/eco2.sdc
+$(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco3.sha256
+	$(call eco_round,$(TOP_ECO2),$(TOP_ECO2)/6_final.spef,eco3,$(top_orfs))
 	$(call router_clean,$(TOP_ECO_REPORTS)/5_eco_drc.rpt)
 
-$(STAMPS)/top_eco2_final.sha256: $(TOP_ECO)/5_route.odb $(TOP_FINAL_INPUTS)
-$(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco2_final.sha256
-	$(call top_final_gds,FLOW_VARIANT=eco2,$(TOP_ECO_REPORTS))
+$(STAMPS)/top_eco3_final.sha256: $(TOP_ECO)/5_route.odb $(TOP_FINAL_INPUTS)
+$(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco3_final.sha256
+	$(call top_final_gds,FLOW_VARIANT=eco3,$(TOP_ECO_REPORTS))
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_final.gds
 	test -f $@
 
-.PHONY: top-eco top-eco1
+.PHONY: top-eco top-eco1 top-eco2
 top-eco1: $(TOP_ECO1)/6_final.gds
+top-eco2: $(TOP_ECO2)/6_final.gds
 top-eco: $(TOP_ECO)/6_final.gds
 
 # Picture of the final layout, as for the partition

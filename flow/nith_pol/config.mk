@@ -339,3 +339,29 @@ export POL_FLOW_SDC             = $(TOP_DIR)/eco2.sdc
 export PRE_GLOBAL_ROUTE_TCL     = $(TOP_DIR)/eco_refill.tcl
 export ECO_REFILL_PCT           = 4.6
 endif
+
+# ----------------------------------------------------------------------------
+# Third ECO round
+# ----------------------------------------------------------------------------
+# The third round (FLOW_VARIANT eco3) reads the second round's final
+# extraction. Sign-off of the second round (run T21) read one clock-gate
+# enable in the distributor's queue 6 ps short of setup, through a hold
+# delay cell. That round's repair had stopped at +0.025 ns on a
+# counter-memory path that resizing could not improve, with 40 endpoints
+# still under its 0.15 ns margin. On the second round's final extraction,
+# scaled as sign-off scales it, the same enable reads -0.01 ns, one more
+# enable +0.01 ns, and the counter-memory collar's inputs +0.04 ns and up,
+# so a margin of 0.03 ns repairs the two enables and leaves that path out.
+# The clocks are left as the first round built them, and the reset bound of
+# the second round's SDC is kept.
+ifeq ($(FLOW_VARIANT),eco3)
+export ECO_SETUP_MARGIN         = 0.03
+export ECO_EDGE_CLOCKS          = 0
+export ECO_CLOCK_SPREAD         =
+export POL_FLOW_SDC             = $(TOP_DIR)/eco2.sdc
+
+# Decap into free rows as in the second round, without that round's renaming
+# of antenna diodes (flow/nith_pol/eco3_refill.tcl)
+export PRE_GLOBAL_ROUTE_TCL     = $(TOP_DIR)/eco3_refill.tcl
+export ECO_REFILL_PCT           = 4.6
+endif
