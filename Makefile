@@ -187,14 +187,16 @@ PART_ECO_REPORTS  := build/pol_part/reports/$(PLATFORM)/pol_part/eco3
 ECO_INPUTS := flow/common/eco_timing.tcl flow/pol_part/grt.tcl flow/common/macro_clocks.tcl flow/common/clock_trim.tcl \
 	flow/common/spef_scale.py flow/pol_part/flow.sdc constraints/pol_part/func.sdc
 
-# SOURCE, SPEF, VARIANT, FLOW: one ECO round (flow/common/eco_timing.tcl)
-# in VARIANT on a copy of SOURCE's routed layout, with SPEF scaled per
-# corner as sign-off scales it; FLOW is the level's call of the flow. The
+# SOURCE, SPEF, VARIANT, FLOW, PREPARE: one ECO round
+# (flow/common/eco_timing.tcl) in VARIANT on a copy of SOURCE's routed
+# layout, with SPEF scaled per corner as sign-off scales it; FLOW is the
+# level's call of the flow, PREPARE an optional command run on the copy. The
 # top's ECO (flow/nith_pol/backend.mk) uses it too.
 define eco_round
 	mkdir -p $(@D)
 	rm -f $@
 	cp $(1)/5_route.odb $(@D)/5_3_eco_input.odb
+	$(5)
 	cp $(1)/5_route.sdc $(1)/1_2_yosys.v $(@D)/
 	$(PYTHON) flow/common/spef_scale.py $(2) $(@D)/slow.spef 1.12
 	$(PYTHON) flow/common/spef_scale.py $(2) $(@D)/fast.spef 0.88

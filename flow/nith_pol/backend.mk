@@ -103,12 +103,15 @@ $(TOP_ECO2)/6_final.spef: $(TOP_ECO2)/6_final.gds
 # distributor's queue, where that round's repair had stopped at +0.025 ns
 # on a counter-memory path that it could not improve. Its settings are the
 # config's third-round section; its hook (flow/nith_pol/eco3_refill.tcl)
-# refills decap as the second round's does.
+# refills decap as the second round's does. Its copy of the second round's
+# database first has its standard cells made movable again
+# (flow/nith_pol/eco3_input.tcl).
+eco3_input = ECO_INPUT_ODB=$(@D)/5_3_eco_input.odb openroad -no_splash -exit flow/nith_pol/eco3_input.tcl
 $(STAMPS)/top_eco3.sha256: $(TOP_ECO2)/6_final.spef $(STAMPS)/top_route.settings $(STAMPS)/top_eco.settings \
 	$(STAMPS)/top_eco3.settings $(TOP_ECO_SCRIPTS) flow/nith_pol/eco_refill.tcl flow/nith_pol/eco3_refill.tcl \
-	flow/nith_pol/eco2.sdc
+	flow/nith_pol/eco2.sdc flow/nith_pol/eco3_input.tcl
 $(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco3.sha256
-	$(call eco_round,$(TOP_ECO2),$(TOP_ECO2)/6_final.spef,eco3,$(top_orfs))
+	$(call eco_round,$(TOP_ECO2),$(TOP_ECO2)/6_final.spef,eco3,$(top_orfs),$(eco3_input))
 	$(call router_clean,$(TOP_ECO_REPORTS)/5_eco_drc.rpt)
 
 $(STAMPS)/top_eco3_final.sha256: $(TOP_ECO)/5_route.odb $(TOP_FINAL_INPUTS)
