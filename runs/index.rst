@@ -13,7 +13,9 @@ uncertainty, on placement parasitics unless the stage says otherwise. A dash
 means the stage did not produce the figure.
 
 The runs are listed below. "fin" marks the flow's final report on the
-nominal extraction, where sign-off did not run; E2 and E4 give sign-off's
+nominal extraction, where sign-off did not run, and "est." an own STA
+session on the flow's final extraction scaled as sign-off scales it; E2
+and E4 give sign-off's
 figures at the slow corner with the capacitance scaled by 1.12.
 
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================
@@ -77,4 +79,6 @@ T20   nith_pol   second ECO, SIGNOFF PASS    0.126       -          0.047      0
 H2    pol_part   views against derated STA   -           -          -          -       -         -     -                      ``h2_partition_view_derates``
 E13   pol_part   clean build, sign-off FAIL  -0.0005     -          0.074      0       1 short   -     27,003 final           ``e13_e14_release_build``
 E14   pol_part   third ECO, SIGNOFF PASS     0.087       -          0.082      0       clean     -     27,020 final           ``e13_e14_release_build``
+T21   nith_pol   release run, FAIL           -0.006      -0.006     0.033      0       clean     -     41,315 final           ``t21_release_top``
+T22   nith_pol   third ECO, own STA only     0.04 est.   -          -          -       -         -     41,357 final           ``t21_release_top``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================

@@ -21,50 +21,43 @@ built by make at commit 6598f67 on the views of the signed-off partition
 E12: the four partitions beside the spine, the counter memories across the
 spine's ends, and the TopMetal1 and TopMetal2 grid over the whole block.
 
-**Both levels are signed off, each from a complete run of `signoff`; no
-release has been made.** The partition `pol_part`, built by make from
-placement through two ECO rounds and a kept clock wire (run E12, commit
-e58eea8), gave SIGNOFF PASS with 30 checks passed: setup +0.102 ns, hold
-+0.072 ns, clock port skew 0.398 ns (limit 0.5), electrical, DRC and LVS
-clean, 17.24 mW (`runs/e10_e11_t18_closure.rst`,
-`runs/excerpts/pol_part_e12_signoff.txt`). The top `nith_pol` of run T20,
-built by make at commit 6598f67 on E12's views with a second timing ECO
-round, gave SIGNOFF PASS with 30 checks passed in a complete run at commit
-b2d41e9 (`signoff run -j 8 --record`, 4,063 s; `runs/t20_top_second_eco.rst`,
-`runs/excerpts/nith_pol_t20_signoff.txt`): setup +0.126 ns and hold
-+0.047 ns, func port skew 0.486 ns (limit 0.5), DRC and LVS clean, antenna,
-electrical, IR (0.330%), 89.86 mW.
+**The partition is signed off from the release build; the top is not yet,
+and release 1.0 is not named.** The release build is `make -k signoff` in a
+fresh clone with an empty build folder of its own
+(`runs/e13_e14_release_build.rst`, `runs/t21_release_top.rst`).
 
-T19 had missed setup by 0.237 ns on 83 order-queue slot registers, whose
-paths the first ECO round had estimated as met before its reroute. The
-second round repairs on the first round's extraction, routes 620 nets
-again (3,320 in the first), bounds the reset tree into the partitions for
-the recovery paths that the partition's view under-states (flat timing of
-T19: -0.122 ns, T20: +0.24 ns), and puts decap back into free rows ahead of
-its reroute (3.97% in T19, 4.56% in T20). Every own check of `make
-signoff` passes on T20 and E12; a stricter antenna deck from the sign-off
-notes still flags two gates inside the partition copies over its
-tolerance (`signoff/pending`). Neither level's result comes from one `make
-signoff` on a clean checkout: each stage was built by make in this
-machine's build folder across several sessions, and the release run
-(`make signoff` from a clean clone, then `signoff run --release`) has not
-been made. A clean build showed that E12 cannot be rebuilt exactly from
-committed files: its floorplan and placement read an SDC written before the
-input delays of `rsp_ready` and `verd_ready` went from 5.0 to 3.33 ns,
-because the partition's floorplan stamp did not count the SDC (the stamps
-count it since commit 553aba4). The clock tree and every later stage, and
-sign-off, read the current constraints.
-
-**The release build is under way.** `make -k signoff` in a fresh clone with
-an empty build folder rebuilt the partition as run E13, whose sign-off
-failed on a 0.5 ps setup miss and a Metal5 short that its second ECO
-round's router had left; a third ECO round (commit 83286ca) gave run E14,
-SIGNOFF PASS with 30 checks: setup +0.087 ns, hold +0.082 ns, clock port
-skew 0.385 ns, DRC and LVS clean, 17.24 mW
-(`runs/e13_e14_release_build.rst`, `runs/excerpts/pol_part_e14_signoff.txt`).
-The top on E14's views (T21), its sign-off, the own checks that need it,
-the hand-off and `signoff run --release` have not finished. The figures in
-the table below are still those of E12 and T20.
+- Partition `pol_part`, run E14 (the clone at commit 83286ca): SIGNOFF PASS
+  with 30 checks in make's own sign-off run and again in `signoff run
+  --release` (`runs/excerpts/pol_part_release.txt`): setup +0.087 ns, hold
+  +0.082 ns, clock port skew 0.385 ns (limit 0.5), electrical, DRC and LVS
+  clean, 17.24 mW. Every own check of `make signoff` on the partition passed.
+  `runs/signoff.csv` holds E14's figures from a complete `--record` run.
+  E14 needed a third ECO round (commit 83286ca), after the clean rebuild
+  E13 had failed on a 0.5 ps setup miss and a Metal5 short that its second
+  round's router had left.
+- Top `nith_pol`, run T21, built by the same make on E14's views: its
+  `signoff run --release` missed setup by 6 ps at one clock-gate enable in
+  the distributor's queue (func and mbist, slow corner), where the second
+  ECO round's repair had stopped at +0.025 ns on a counter-memory path that
+  it could not improve. Every other check of that run passed but the record
+  check, which compares the count of excepted endpoints with T20's row of
+  `runs/signoff.csv` (18,996 against 18,986). A third ECO round for the top (commit
+  5dd458a) repairs on the second round's final extraction, on which that
+  enable reads -0.01 ns, to 0.03 ns over; its result is run T22, built by
+  make in the same clone at commit bf3221b. On T22's final extraction,
+  scaled as sign-off scales it, an own STA session reads that enable at
+  +0.28 ns and the worst setup of `clk` at +0.04 ns (slow corner only; the
+  same session read T21's enable at -0.01 ns, sign-off -0.006 ns). That is
+  the flow's estimate: T22 has had no sign-off run.
+- Still to run on T22: its complete sign-off, the own checks of `make
+  signoff` that read it, `make handoff`, and `signoff run --release`. The
+  top's figures in the table below are those of run T20, the last top that
+  passed a complete sign-off (SIGNOFF PASS with 30 checks at commit b2d41e9,
+  `runs/t20_top_second_eco.rst`); T20 was built on partition E12, and E12
+  and T20 cannot be rebuilt exactly from committed files: E12's floorplan
+  and placement read an SDC written before the input delays of `rsp_ready`
+  and `verd_ready` went from 5.0 to 3.33 ns, because the partition's
+  floorplan stamp did not count the SDC (it does since commit 553aba4).
 
 ## Targets
 
@@ -74,23 +67,23 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 |---|---|---|---|
 | Block throughput, strict rotation | >= 120 M/s | 120 M/s | block bench `saturation`, 8a5e9c4; sign-off of the top, 5b740d7 |
 | Full load carried (108 M/s offered) | no growing backlog | 108.11 of 108.03 M/s | same |
-| Partition latency | <= 11 cycles | 9 cycles | partition bench, E12, e58eea8 |
+| Partition latency | <= 11 cycles | 9 cycles | partition bench, E14 `--release`, 83286ca |
 | MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | sign-off of the top, 5b740d7 |
 | MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh`, T20 with E12, 6598f67 (T19 the same) |
-| Partition routed setup, slow corner, sign-off | >= 0 ns | +0.102 ns (E10: +0.121 ns; E8: -0.037 ns, 1 endpoint) | E12, e58eea8 |
-| Partition routed hold, every corner, sign-off | >= 0 ns | met (0.072 ns; E11: 0.078 ns, E10: 0.018 ns) | E12, e58eea8 |
-| Partition clock port skew, sign-off | <= 0.5 ns | 0.398 ns at the slow corner, after the ECO's latency chain cuts (E10: 0.395 ns; E8: 0.516 ns) | E12, e58eea8 |
-| Partition power, sign-off workload | estimate | 17.24 mW (E8: 17.27 mW, E7: 21.65 mW) | E12, e58eea8 |
-| Partition capacitance, slew and port buffers, sign-off | no violation | none (E10: one SRAM output at 73.9 fF, scan_in[2] unbuffered) | E12, e58eea8 |
-| Partition antenna, sign-off | ratio <= 200 | passes (E4: 2 nets at 238.3 and 247.5) | E12, e58eea8 |
-| Partition detailed route and opens | 0 violations, no open | 0 violations, no open (E11: clk in two pieces) | E12, e58eea8 |
-| Partition DRC | clean | clean | E12, e58eea8 |
-| Partition LVS | clean | clean (E11: the clk open) | E12, e58eea8 |
+| Partition routed setup, slow corner, sign-off | >= 0 ns | +0.087 ns (E13: -0.0005 ns, 1 endpoint; E12: +0.102 ns) | E14 `--release`, 83286ca |
+| Partition routed hold, every corner, sign-off | >= 0 ns | met (0.082 ns; E12: 0.072 ns) | E14 `--release`, 83286ca |
+| Partition clock port skew, sign-off | <= 0.5 ns | 0.385 ns at the slow corner, after the ECO's latency chain cuts (E12: 0.398 ns; E8: 0.516 ns) | E14, 83286ca |
+| Partition power, sign-off workload | estimate | 17.24 mW (E12 the same; E7: 21.65 mW) | E14 `--release`, 83286ca |
+| Partition capacitance, slew and port buffers, sign-off | no violation | none (E10: one SRAM output at 73.9 fF, scan_in[2] unbuffered) | E14 `--release`, 83286ca |
+| Partition antenna, sign-off | ratio <= 200 | passes (E4: 2 nets at 238.3 and 247.5) | E14 `--release`, 83286ca |
+| Partition detailed route and opens | 0 violations, no open | 0 violations, no open (E13: a Metal5 short to VDD; E11: clk in two pieces) | E14 `--release`, 83286ca |
+| Partition DRC | clean | clean on the main rules; a release of over 10,000 cells leaves the extra rules out | E14 `--release`, 83286ca |
+| Partition LVS | clean | clean (E13: the Metal5 short; E11: the clk open) | E14 `--release`, 83286ca |
 | Partition Activ / Metal1-5 density | >= 35% | judged on the block since the lock's change; the GDS keeps its fill (E7: 35.63% Activ) | E7, 7b60942 |
 | Partition utilization, final | 52% +/- 3 | 49.9% as the plan defines it (E7: 53.3%, before the smaller tree) | `make check-floorplan` on the final layout, E8, 59420c9 |
-| Partition spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | passes: 2.67% in 70 groups, reach 117.6 um (E8: group 22 at 60.5 um) | `scripts/check_decap_spares.py`, E12, e58eea8 |
-| Partition decap | >= 4% | 4.82% | same |
-| Partition IR and strap current | within the shares | 0.095% at 1.25 x full load against 0.75%, worst share Metal1 0.10 of its limit | `scripts/check_ir_em.py`, E12, e58eea8 |
+| Partition spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | passes: 2.67% in 70 groups, reach 117.6 um (E8: group 22 at 60.5 um) | `scripts/check_decap_spares.py` in `make signoff`, E14, 83286ca |
+| Partition decap | >= 4% | 4.81% (E12: 4.82%) | same |
+| Partition IR and strap current | within the shares | 0.095% at 1.25 x full load against 0.75%, worst share Metal1 0.10 of its limit | `scripts/check_ir_em.py` in `make signoff`, E14, 83286ca |
 | Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E12, top T20; 2,478 flops on the longest chain) | `make top-scan`, T20, 6598f67 |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
@@ -110,10 +103,10 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Top IR and strap current | within the share | 0.412% at 1.25 x full load (0.330% at full load) against the top's 1.25%, worst segment Metal1 at 0.15 of its limit; 11.25 to 13.66 mA a tap (T15: 0.554%) | `scripts/check_ir_em.py`, `scripts/tap_currents.py`, T20, b2d41e9 |
 | TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py`, T20, 6598f67 |
 | Channel between partitions | <= 40 um | 39.48 um | T14, 4359684 |
-| Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 26,948 placed | E12, e58eea8 |
+| Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 27,020 final (E12: 26,948) | E14, 83286ca |
 | Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 41,363 final (T19: 41,298) | T20, 6598f67 |
-| Partition mutants | 85% / 70% | passed (96.7% / 75.0%) | E12, e58eea8 |
-| Partition coverage | 90% lines and branches | passed (100% / 100%) | E12, e58eea8 |
+| Partition mutants | 85% / 70% | passed (96.7% / 75.0%) | E14 `--release`, 83286ca |
+| Partition coverage | 90% lines and branches | passed (100% / 100%: 445 lines, 186 branches) | E14 `--release`, 83286ca |
 | Block mutants | 85% / 70% | 28 of 30 (93.3%) / 18 of 20 (M2: 25 of 30 / 16 of 20) | `--only` run of the top, M3, 5c708ba |
 | Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
 | Idle power | <= 15% of full load | 12.80% of full-load standard-cell power, both final netlists with typical parasitics (T19 the same; T15: 18.54%, with the stock trees) | `scripts/idle_power.sh`, T20 with E12, 6598f67 |
@@ -124,9 +117,10 @@ Closed: the specification, interface datasheet and review table; the reference
 model; the RTL of both levels, frozen (below); both benches; the four-state
 check; the MBIST fault test; scan chains of both levels with the shift
 simulation passing on all 20; both levels built by make from committed files
-to their final GDS, ECO stages included (E8 to E12, T16 to T20); the
-partition's sign-off, SIGNOFF PASS with 30 checks (run E12), with
-`scripts/check_decap_spares.py` and `scripts/check_ir_em.py` passing on it;
+to their final GDS, ECO stages included (E8 to E14, T16 to T21); the
+partition's sign-off from the release build, SIGNOFF PASS with 30 checks in
+make's run and in `signoff run --release` (run E14), with every own check of
+`make signoff` on the partition passing on it;
 the top's sign-off, SIGNOFF PASS with 30 checks (run T20), with every own
 check of `make signoff` passing on T20 and E12 (flat timing, decap and
 spares, IR and strap current, TM2.bR, MBIST and scan on the final netlists,
@@ -157,8 +151,14 @@ Open (the first item is the row in `signoff/pending`):
 - The RTL assertion in `rtl/bist_collar.sv` has no reset qualifier; the
   bench turns assertions off until the power-on reset is released (T20's
   gate-level run failed seed 1 inside the reset before that).
-- Release 1.0: no `make signoff` from a clean clone has been run, and no
-  `signoff run --release`, so no release is named.
+- The top from the release build: T21's `signoff run --release` missed
+  setup by 6 ps at one endpoint (`runs/t21_release_top.rst`). Its third
+  ECO round gives T22 (commit bf3221b), whose own STA estimate is +0.04 ns
+  at the slow corner; T22's complete sign-off, the own checks
+  of `make signoff` that read the top, `make handoff` and `signoff run
+  --release` on the top have not run.
+- Release 1.0 is not named: the partition's release bars pass (E14), the
+  top's have not.
 
 RTL freeze: the RTL is frozen at commit 8a5e9c4, the last commit that
 changed `rtl/`. The runs since (R4, E2 to E7, T3 to T15) called for no RTL
@@ -194,9 +194,9 @@ placement and repair, the early sign-off of both levels, the floorplan check and
 four-state simulation. `make gds` takes the partition to GDS, `make eco` repairs the
 routed partition in three rounds, with the clock wire of the first kept
 after the second, and streams the final GDS, `make signoff-pol_part` signs it off,
-`make top-gds` takes the top to GDS, `make top-eco` repairs the routed top in two
-rounds (flow/common/eco_timing.tcl, as for the partition; `make top-eco1` stops
-after the first) and streams its final GDS,
+`make top-gds` takes the top to GDS, `make top-eco` repairs the routed top in three
+rounds (flow/common/eco_timing.tcl, as for the partition; `make top-eco1` and
+`make top-eco2` stop after the first and the second) and streams its final GDS,
 and `make signoff-nith_pol` signs that off, after the partition's own run.
 `make signoff` rebuilds both levels from RTL to their final GDS, ECOs
 included, and runs both levels' sign-off and every own check below on the
