@@ -16,10 +16,12 @@ west edge and the logic bands between them.
 
 ![Routed top](doc/images/nith_pol_final.png)
 
-The top's final layout after its second timing ECO round, run T20 (GDS),
-built by make at commit 6598f67 on the views of the signed-off partition
-E12: the four partitions beside the spine, the counter memories across the
-spine's ends, and the TopMetal1 and TopMetal2 grid over the whole block.
+The top's final layout after its third timing ECO round, run T22 (GDS),
+built by the release build's make at commit bf3221b on the views of
+partition E14 (`flow/common/layout_picture.py`, the make rule's command); it
+has had no sign-off run. The four partitions lie beside the spine, the
+counter memories across the spine's ends, and the TopMetal1 and TopMetal2
+grid over the whole block.
 
 **The partition is signed off from the release build; the top is not yet,
 and release 1.0 is not named.** The release build is `make -k signoff` in a
