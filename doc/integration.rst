@@ -9,20 +9,20 @@ Nith-POL integration notes
 
 Nith-POL is delivered to the chip as one hard block, ``nith_pol``, built in
 IHP SG13G2 for 120 MHz around four copies of the hardened partition
-``pol_part`` and two counter memories. Its figures are taken from run T20
-of the top, built by make at commit 6598f67 on the views of the partition
-run E12, and from E12 itself. T20 is run T19 (commit 911de91) after a
-second timing ECO round, which moves no port, tap, macro or spare group:
-the outline, pin, tap and spare positions below were read on T19 and hold
-for T20.
+``pol_part`` and two counter memories. Its figures are taken from run T22
+of the top and from run E14 of the partition, both built by one release
+build: make in a clean clone with an empty build folder, at commits
+83286ca (E14) and bf3221b (T22's third timing ECO round), on E14's views.
+T22's floorplan and placement came out byte for byte equal to those of run
+T19, and its ECO rounds move no port, tap, macro or spare group: the
+outline, pin and tap positions below were read on T19 and hold for T22.
+The spare groups were read again on T22 and E14.
 
-**Both levels are signed off; no release has been made.** The complete
-sign-off run of T20 (commit b2d41e9) gives SIGNOFF PASS with 30 checks, as
-E12's does for the partition. Neither result comes from one ``make
-signoff`` on a clean checkout, and the release run has not been made
-(section 9). Every measured figure below names the run it was taken from.
-Figures marked as estimates rest on the partition's timing models or on the
-typical corner alone (section 8.2).
+**Both levels are signed off, and release 1.0 is commit b49fdd1.** The
+release build and its runs are summed up in section 10. Every measured
+figure below names the run it was taken from. Figures marked as estimates
+rest on the partition's timing models or on the typical corner alone
+(section 8.2).
 
 1. Outline and pins
 ===================
@@ -101,7 +101,7 @@ VSS    north   1609.28, 1909.28, 2209.28     1966.72
 TopMetal2 is the kit's top layer, so the chip's supply reaches the taps on
 TopMetal2 from the north and south die edges. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for over 50 um (TM2.bR).
-The block's own TopMetal2 has no such pair (T20), and the chip's straps at
+The block's own TopMetal2 has no such pair (T22), and the chip's straps at
 the taps must meet the same rule.
 
 2.2 Current and drop
@@ -115,32 +115,33 @@ nominal supply at its taps, and the drop in the chip's grid up to the taps
 needs a budget of the chip's own.
 
 The figures below are estimates. Power is computed at the typical corner
-(1.20 V, 25 C) only, and each partition copy enters T20's figure with the
-power of its own run (17.24 mW, E12) rather than with the block's workload.
+(1.20 V, 25 C) only, and each partition copy enters T22's figure with the
+power of its own run (17.24 mW, E14) rather than with the block's workload.
 The standard-cell row comes instead from the idle and full-load runs of both
 final netlists with typical parasitics.
 
 ==============================================  ================================  =======
 Item                                            Figure                            Run
 ==============================================  ================================  =======
-Power at sign-off's workload, taken as full     89.86 mW, of which 72.30 mW in    T20
+Power at sign-off's workload, taken as full     89.85 mW, of which 72.30 mW in    T22
 load                                            the macros
-Supply current per rail, at 1.20 V              74.9 mA                           T20
-Current through one tap                         11.25 to 13.66 mA                 T20
-Standard-cell power, idle and full load         7.56 and 59.03 mW                 T20
-Static drop of the top, full load               0.330% (3.96 mV)                  T20
-Static drop of the top, 1.25 x full load        0.412%, limit 1.25%               T20
-Static drop of the partition, full load         0.076% (0.91 mV)                  E12
-Static drop of the partition, 1.25 x full load  0.095%, limit 0.75%               E12
-Worst strap current at 1.25 x full load         0.15 of the DC limit (top),       T20, E12
+Supply current per rail, at 1.20 V              74.9 mA                           T22
+Current through one tap                         11.24 to 13.66 mA                 T22
+Standard-cell power, idle and full load         7.54 and 59.01 mW                 T22
+Static drop of the top, full load               0.331% (3.97 mV)                  T22
+Static drop of the top, 1.25 x full load        0.414%, limit 1.25%               T22
+Static drop of the partition, full load         0.076% (0.92 mV)                  E14
+Static drop of the partition, 1.25 x full load  0.095%, limit 0.75%               E14
+Worst strap current at 1.25 x full load         0.13 of the DC limit (top),       T22, E14
                                                 0.10 (partition)
 ==============================================  ================================  =======
 
 The current through each tap is read from the sign-off's drop solution of
-T20 by ``scripts/tap_currents.py``, which sums the current that leaves each
+T22 by ``scripts/tap_currents.py``, which sums the current that leaves each
 10 um tap along TopMetal2 and through its vias. The six taps of each rail
-carry 74.88 mA together, the outer taps on the south and north edges 12.34
-to 13.66 mA and the middle ones 11.25 to 11.65 mA.
+carry 74.88 mA (VDD) and 74.87 mA (VSS) together, the outer taps on the
+south and north edges 12.34 to 13.66 mA and the middle ones 11.24 to
+11.65 mA.
 
 3. Clocks
 =========
@@ -165,18 +166,18 @@ Clock (ns)                              Slow         Typical      Fast         R
                                         1.08 V,      1.20 V,      1.32 V,
                                         125 C        25 C         -40 C
 ======================================  ===========  ===========  ===========  ======
-``clk``, block                          3.854        2.407        1.595        T20
-``tck``, block                          1.947        1.206        0.797        T20
-``clk``, partition from its own pin     2.408        1.491        0.971        E12
+``clk``, block                          3.857        2.415        1.605        T22
+``tck``, block                          1.914        1.187        0.786        T22
+``clk``, partition from its own pin     2.382        1.475        0.959        E14
 ======================================  ===========  ===========  ===========  ======
 
 The chip's registers on the block's ports should see their clock edge when
-the block's registers do, 3.854 ns after the edge at the ``clk`` pin at the
+the block's registers do, 3.857 ns after the edge at the ``clk`` pin at the
 slow corner. Any difference comes off the setup budget on one side of the
 port and the hold margin on the other. The clock skew over the block is
-1.401 ns, the port registers stand within 0.486 ns of the mean arrival in
-``func`` at the slow corner, and the clock-pin slew is 107.0 ps at the
-typical corner (all T20). The load
+1.300 ns, the port registers stand within 0.461 ns of the mean arrival in
+``func`` at the slow corner, and the clock-pin slew is 105.5 ps at the
+typical corner (all T22). The load
 that the ``clk`` and ``tck`` pins put on the chip's tree is not measured.
 
 4. Resets
@@ -289,7 +290,7 @@ datasheet, section 8.3). A run is made as follows.
 
 A run with a drain, from the release of a held ``verd_ready`` to the end of
 the zero sweep, took 6,105 ``clk`` cycles in the block bench on the RTL
-(T14) and 6,106 on both final netlists (T19 and T20), against the limit of 50,000.
+(T14) and 6,106 on both final netlists (T22 with E14), against the limit of 50,000.
 At 120 MHz that is 50.9 us, plus the TAP accesses at the tester's ``tck``.
 A test reset or Test-Logic-Reset aborts a run, and done then stays 0.
 
@@ -344,7 +345,7 @@ Macro m     Instance                              Cell
 reset synchronizer, and ``scan_en`` high shifts the chains. Chains 0 to 18
 shift on ``clk`` at 40 ns and chain 19 on ``tck``, with ``rst_n`` and
 ``trst_n`` held high. The chain lengths traced through the final databases
-(T20, with the partitions of E12) are listed below.
+(T22, with the partitions of E14) are listed below.
 
 =================================  ===============================  ==========================  ======
 Chains                             Registers                        Shift cycles                Clock
@@ -356,8 +357,8 @@ Chains                             Registers                        Shift cycles
 =================================  ===============================  ==========================  ======
 
 The chains hold 17,913 flops, 7,765 in the top and 2,537 in each partition
-(T20, E12). The shift simulation of both final netlists passed on all 20
-chains with 320 pattern bits each (T19 and T20). Loading the longest chain takes
+(T22, E14). The shift simulation of both final netlists passed on all 20
+chains with 320 pattern bits each (T22 with E14). Loading the longest chain takes
 2,478 shift cycles, 99.1 us at 25 MHz. No test patterns beyond the shift
 test have been made.
 
@@ -379,8 +380,8 @@ sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1                          dont_touch
 sg13g2_tielo                                                 3       Drives the inputs above
 ===========================================================  ======  ========================
 
-The block holds 402 groups, 122 in the top (T19, T20) and 70 in each partition
-copy (E12). Their centres are listed below by region, the partition's in its
+The block holds 402 groups, 122 in the top (T22) and 70 in each partition
+copy (E14). Their centres are listed below by region, the partition's in its
 own coordinates as drawn (R0).
 
 ==============================================  ======  ===========================================
@@ -396,11 +397,12 @@ Partition, logic                                35      x 800 to 1381, y 66 to 8
 ==============================================  ======  ===========================================
 
 Every point of the core lies within 120 um of a group's outline, at worst
-119.8 um in the top outside the partition copies (T19, T20) and 117.6 um in the
-partition (E12). Spares take 2.23% of the top's cell area (T19, T20) and 2.67% of
-the partition's (E12). No group spans more than 50 um, the widest being
-37.9 um in the top (T19) and 34.6 um in the partition (E12). The exact
-position of every spare cell is held in the final databases of T20 and E12.
+119.8 um in the top outside the partition copies (T22) and 117.6 um in the
+partition (E14). Spares take 2.23% of the top's cell area (T22) and 2.67% of
+the partition's (E14). No group spans more than 50 um, the widest being
+37.9 um in the top (T22) and 34.6 um in the partition (E14), and each group
+holds its 11 cells. The exact position of every spare cell is held in the
+final databases of T22 and E14.
 
 8. Hand-off views
 =================
@@ -408,8 +410,9 @@ position of every spare cell is held in the final databases of T20 and E12.
 8.1 Views
 ---------
 
-``make handoff`` builds the views below from the final layouts of T20 and
-E12, and its completeness check passes at both levels.
+``make handoff`` builds the views below from the final layouts of T22 and
+E14, and its completeness check passes at both levels (14 files each,
+293 and 197 pins, no miss).
 
 ==================  =================================================================
 View                Content
@@ -427,8 +430,6 @@ Pin order           Edge, order and position of every port
 
 The set leaves out the following:
 
-- A release: the sign-off of T20 passes, but no release run has been made
-  (section 9).
 - The placed databases, which hold the position of each spare cell.
 - Any test pattern beyond the scan shift test.
 - A current map of the grid, for which section 2.2 stands in.
@@ -438,8 +439,8 @@ The set leaves out the following:
 
 The figures below rest on an abstract or on one corner, and are estimates.
 
-- The top's slack (T20: setup +0.126 ns, hold +0.047 ns) is timed through
-  the partition's timing models, which were written from E12's extraction
+- The top's slack (T22: setup +0.040 ns, hold +0.033 ns) is timed through
+  the partition's timing models, which were written from E14's extraction
   scaled per corner as sign-off scales it, and any timing view written from
   the top rests on the same models. The models leave out the partition's
   derates (run H2): each input's setup and hold arc is short by 5% of the
@@ -449,47 +450,57 @@ The figures below rest on an abstract or on one corner, and are estimates.
   levels is written by the same command (``scripts/handoff/liberty.tcl``),
   so its input arcs leave out the derates in the same way; the block's own
   input gaps were not measured. Flat timing of both final netlists gives
-  setup +0.102 ns at the slow corner, recovery into the copies +0.24 ns,
-  and hold +0.047 ns at the fast corner (T20).
+  setup +0.040 ns at the slow corner, recovery into the copies +0.37 ns, and hold +0.033 ns at the fast corner (T22 with E14).
 - Power, supply current and static drop (section 2.2) are computed at the
   typical corner only, with each partition copy at its own run's power.
-- Idle power (12.80% of full load, T20) uses the typical parasitics.
-- The partition's DRC (E12) takes the kit's SRAM cells as black boxes and
+- Idle power (12.78% of full load, T22 with E14) uses the typical parasitics.
+- The partition's DRC (E14) takes the kit's SRAM cells as black boxes and
   holds no result inside them.
 
 9. Open items
 =============
 
-Both levels are signed off. The items below are open, each with its
-figure.
+Both levels are signed off, and release 1.0 is made (section 10). The
+items below are open, each with its figure.
 
 ======================  ===============================================================  ======
 Item                    State                                                            Run
 ======================  ===============================================================  ======
-Release 1.0             The release build (``make -k signoff`` from a clean clone) has   E14
-                        signed off the partition as E14 (a third ECO round after E13
-                        failed); the top on E14's views, its sign-off and ``signoff run
-                        --release`` have not finished. E12's placement read a stale
-                        SDC, so E12 and T20 cannot be rebuilt from committed files
-Stricter antenna deck   12 gate positions. Two gates inside the partition copies, the    T20
-                        partition's hold buffers on ``bist_cmd[15]`` and
-                        ``bist_cmd[18]``, read cumulative ratios of 270.9 and 308.8,
-                        over the 220 that the sign-off notes let stand: the top's route
-                        joins those two pins' diodes through Metal5, which the deck's
-                        Metal4 step does not see (mending it needs a rebuild); the
-                        others read up to 202.5
+Stricter antenna deck   6 cells. Four partition hold delay cells on input ports, 47 to   T22
+                        65 um inside a copy's spine edge, read cumulative ratios over
+                        the 220 that the sign-off notes let stand: ``u_part0``'s on
+                        ``bist_cmd[17]`` at 682.6 and on ``bist_cmd[9]`` at 235.3,
+                        ``u_part3``'s on ``op_data[48]`` at 281.1 and ``u_part2``'s on
+                        ``bist_cmd[15]`` at 267.0. Mending them needs a rebuild of
+                        both levels (a diode inside the partition at each input pin);
+                        the other two read 201.1. Sign-off's own antenna check passes
 Partition views         The views leave out the partition's derates: input setup arcs    H2
                         short by up to 0.291 ns (``rst_n``) and hold arcs by up to
                         0.198 ns at the slow corner; the top's second ECO round bounds
                         its reset tree for ``rst_n``, and flat timing passes
 ======================  ===============================================================  ======
 
-T20's complete sign-off passes every check, among them DRC, LVS, levels,
+T22's complete sign-off passes every check, among them DRC, LVS, levels,
 antenna, electrical, clocks, crossings, the gate-level simulation, routing,
-static drop and power. Its own checks pass on both final netlists for
-flat timing, MBIST (6,106 cycles, 18 of 18 macros) and scan shift (all 20
-chains), and on the top for idle power (12.80% of full load against 15%),
-decap (4.56%), spare cells and TopMetal2 spacing. The partition's sign-off
-(E12) passes every check, with setup +0.102 ns and hold +0.072 ns, and the
+static drop and power, in make's run and in the release run. Its own
+checks pass on both final netlists for flat timing, MBIST (6,106 cycles,
+18 of 18 macros) and scan shift (all 20 chains), and on the top for idle
+power (12.78% of full load against 15%), decap (4.60%), spare cells, static
+drop and strap current, and TopMetal2 spacing. The partition's sign-off
+(E14) passes every check, with setup +0.087 ns and hold +0.082 ns, and the
 top's LVS takes the partition's inside from it. The IDCODE manufacturer
 field is still 0 (section 6.1).
+
+10. Release
+===========
+
+Release 1.0 is commit b49fdd1. Its views come from the release build:
+``make -k signoff`` in a clean clone with an empty build folder, then
+``signoff run --release`` on each level. Both levels give SIGNOFF PASS in
+make's sign-off runs and in their release runs (partition E14: 30 checks;
+top T22: 31 checks), and every own check of ``make signoff`` passes. The
+release build was not one make from one commit: the clone moved from
+fcdfcc0 to 83286ca for the partition's third ECO round and to bf3221b for
+the top's, and each time make found every earlier stage up to date by
+content. Commits after bf3221b changed records, pictures and the recorded
+sign-off figures only.

@@ -143,21 +143,22 @@ tree (run K0). On the routed partition of run E8, sign-off put the mean at
 latest register 0.516 ns after the mean at the slow corner, over the limit.
 The partition's ECO now cuts latency-chain stages above registers clocked
 more than 0.40 ns after the mean, on the extraction: on the signed-off
-partition of run E12 sign-off put the mean at 2.408, 1.491 and 0.971 ns at
-the slow, typical and fast corners, with every register on a port path
-within 0.398 ns of it (limit 0.5 ns) and a clock-pin slew of at most 83 ps
-at the typical corner (limit 150 ps).
+partition of run E14 (the release build) sign-off put the mean at 2.382,
+1.475 and 0.959 ns at the slow, typical and fast corners, with every
+register on a port path within 0.385 ns of it (limit 0.5 ns) and a
+clock-pin slew of at most 81 ps at the typical corner (limit 150 ps).
 
-At the top, sign-off of run T20 put the mean register arrival at 3.854,
-2.407 and 1.595 ns at the slow, typical and fast corners, counted from the
-block's ``clk`` pin. In ``func`` the port registers stand within 0.486 ns
-of the mean at the slow corner (limit 0.5 ns), and the clock-pin slew is at
-most 107 ps at the typical corner. The slot registers below the merge's
-clock gate are the earliest: a verdict queue's slot is clocked 0.858 ns
-before the mean at the slow corner, which the scan mode's 1.2 ns allows,
-and the order queue's slots 0.96 ns before the west edge's registers that
-feed them (read on T19; the second ECO round leaves the clocks as built).
-That round met those paths by resizing and buffering (T19: -0.237 ns).
+At the top, sign-off of run T22 (the release build) put the mean register
+arrival at 3.857, 2.415 and 1.605 ns at the slow, typical and fast corners,
+counted from the block's ``clk`` pin. In ``func`` the port registers stand
+within 0.461 ns of the mean at the slow corner (limit 0.5 ns), and the
+clock-pin slew is at most 106 ps at the typical corner. The slot registers
+below the merge's clock gate are the earliest: a verdict queue's slot is
+clocked 0.880 ns before the mean at the slow corner, which the scan mode's
+1.2 ns allows, and the order queue's slots 0.96 ns before the west edge's
+registers that feed them (read on T19, and not read again on T22; the ECO
+rounds after the first leave the clocks as built). The ECO rounds met those
+paths by resizing and buffering (T19: -0.237 ns; T22: +0.040 ns).
 
 3. Partition pipeline
 =====================
@@ -485,13 +486,13 @@ current density is held to the technology LEF's DC limit at 1.25 times full
 load. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
 side for over 50 um (TM2.bR).
 
-As built, the drops leave most of their shares unused. The top of run T20
-drops 0.412% at 1.25 times full load against its 1.25%, with its most loaded
-segment (Metal1) at 0.15 of the DC limit, and the partition of run E12 drops
+As built, the drops leave most of their shares unused. The top of run T22
+drops 0.414% at 1.25 times full load against its 1.25%, with its most loaded
+segment (Metal1) at 0.13 of the DC limit, and the partition of run E14 drops
 0.095% against its 0.75%, at 0.10 of the limit. Each of the six taps of a
-rail carries 11.25 to 13.66 mA of its 74.9 mA at full load (T20). Idle standard-cell power of
-both final netlists is 12.80% of full load (limit 15%), with the clock trees
-built as section 2.4 describes.
+rail carries 11.24 to 13.66 mA of its 74.9 mA at full load (T22). Idle
+standard-cell power of both final netlists is 12.78% of full load (limit 15%,
+T22 with E14), with the clock trees built as section 2.4 describes.
 
 9. Budgets
 ==========
@@ -574,8 +575,8 @@ The IR drop shares are derived in section 8. MBIST runs in lockstep over the
 largest macro. March C- takes 10 operations a word, 5,120 operations for 512
 words, and the interconnect test takes 2 x (2 + 64 + 10) accesses a port. The
 run, with drain and zero sweep, took 6,105 cycles in the block bench (run
-``mbist``, sign-off of run T14) and 6,106 on the final netlists (run T15),
-against the limit of 50,000.
+``mbist``, sign-off of run T14, again in T22's) and 6,106 on the final
+netlists (runs T15 and T22 with E14), against the limit of 50,000.
 
 9.7 Partition port budgets
 --------------------------

@@ -18,48 +18,51 @@ west edge and the logic bands between them.
 
 The top's final layout after its third timing ECO round, run T22 (GDS),
 built by the release build's make at commit bf3221b on the views of
-partition E14 (`flow/common/layout_picture.py`, the make rule's command); it
-has had no sign-off run. The four partitions lie beside the spine, the
-counter memories across the spine's ends, and the TopMetal1 and TopMetal2
-grid over the whole block.
+partition E14 (`flow/common/layout_picture.py`, the make rule's command),
+and signed off by that build (below). The four partitions lie beside the
+spine, the counter memories across the spine's ends, and the TopMetal1 and
+TopMetal2 grid over the whole block.
 
-**The partition is signed off from the release build; the top is not yet,
-and release 1.0 is not named.** The release build is `make -k signoff` in a
-fresh clone with an empty build folder of its own
-(`runs/e13_e14_release_build.rst`, `runs/t21_release_top.rst`).
+**Both levels are signed off from the release build, and release 1.0 is
+commit b49fdd1.** The release build is `make -k signoff` in a fresh clone
+with an empty build folder of its own, followed by `signoff run --release`
+on each level (`runs/e13_e14_release_build.rst`,
+`runs/t21_release_top.rst`, `runs/t22_release_signoff.rst`).
 
 - Partition `pol_part`, run E14 (the clone at commit 83286ca): SIGNOFF PASS
-  with 30 checks in make's own sign-off run and again in `signoff run
-  --release` (`runs/excerpts/pol_part_release.txt`): setup +0.087 ns, hold
-  +0.082 ns, clock port skew 0.385 ns (limit 0.5), electrical, DRC and LVS
-  clean, 17.24 mW. Every own check of `make signoff` on the partition passed.
-  `runs/signoff.csv` holds E14's figures from a complete `--record` run.
-  E14 needed a third ECO round (commit 83286ca), after the clean rebuild
-  E13 had failed on a 0.5 ps setup miss and a Metal5 short that its second
-  round's router had left.
-- Top `nith_pol`, run T21, built by the same make on E14's views: its
-  `signoff run --release` missed setup by 6 ps at one clock-gate enable in
-  the distributor's queue (func and mbist, slow corner), where the second
-  ECO round's repair had stopped at +0.025 ns on a counter-memory path that
-  it could not improve. Every other check of that run passed but the record
-  check, which compares the count of excepted endpoints with T20's row of
-  `runs/signoff.csv` (18,996 against 18,986). A third ECO round for the top (commit
-  5dd458a) repairs on the second round's final extraction, on which that
-  enable reads -0.01 ns, to 0.03 ns over; its result is run T22, built by
-  make in the same clone at commit bf3221b. On T22's final extraction,
-  scaled as sign-off scales it, an own STA session reads that enable at
-  +0.28 ns and the worst setup of `clk` at +0.04 ns (slow corner only; the
-  same session read T21's enable at -0.01 ns, sign-off -0.006 ns). That is
-  the flow's estimate: T22 has had no sign-off run.
-- Still to run on T22: its complete sign-off, the own checks of `make
-  signoff` that read it, `make handoff`, and `signoff run --release`. The
-  top's figures in the table below are those of run T20, the last top that
-  passed a complete sign-off (SIGNOFF PASS with 30 checks at commit b2d41e9,
-  `runs/t20_top_second_eco.rst`); T20 was built on partition E12, and E12
-  and T20 cannot be rebuilt exactly from committed files: E12's floorplan
-  and placement read an SDC written before the input delays of `rsp_ready`
-  and `verd_ready` went from 5.0 to 3.33 ns, because the partition's
-  floorplan stamp did not count the SDC (it does since commit 553aba4).
+  with 30 checks in make's own sign-off run (again at c9b8e2e) and in
+  `signoff run --release` (`runs/excerpts/pol_part_release.txt`): setup
+  +0.087 ns, hold +0.082 ns, clock port skew 0.385 ns (limit 0.5),
+  electrical, DRC and LVS clean, 17.24 mW. Every own check of `make
+  signoff` on the partition passed.
+- Top `nith_pol`, run T22 (built at commit bf3221b): SIGNOFF PASS with 30
+  checks in a complete `--record` run, with 31 in make's own sign-off run
+  (the record check compared), and with 31 in `signoff run --release`
+  (`runs/excerpts/nith_pol_t22_release.txt`): setup +0.040 ns, hold +0.033
+  ns, port skew 0.461 ns (limit 0.5), DRC and LVS clean, static drop 0.331%,
+  89.85 mW. Every own check of `make signoff` on the final layouts and
+  netlists passed (flat timing at both corners in every mode, decap and
+  spares, static drop and strap current at 1.25 x full load, tap currents,
+  TopMetal2 spacing, scan shift on all 20 chains, MBIST and idle power on
+  the final netlists, four-state, the faulty-SRAM MBIST test), and `make
+  handoff` built both view sets and its completeness check passed.
+- T22 is the release build's third ECO round of the top. The top of the
+  second round (run T21) had missed setup by 6 ps at one clock-gate enable
+  in its release run (`runs/t21_release_top.rst`).
+- The release build is not one make from one commit. The clone moved from
+  fcdfcc0 to 83286ca for the partition's third ECO round, and to 5dd458a,
+  73a8eec and bf3221b for the top's; each time make found every earlier
+  stage up to date by content and went on from the changed stage. The
+  partition's release run was made at 83286ca, and no partition input has
+  changed since. Make's last `make -k -j2 signoff` started at c9b8e2e, and
+  the clone was brought to b49fdd1 (the top's rows of `runs/signoff.csv`
+  from T22's `--record` run) before make reached the top's sign-off; the
+  top's release run and `make handoff` ran at b49fdd1. Commits after
+  bf3221b changed records, pictures and `runs/signoff.csv` only.
+- The first release run of T22 was started beside make's own run and
+  failed: make's partition sign-off had emptied the folder from which the
+  top's run reads the partition's report. It was run again once that
+  report was written, and passed.
 
 ## Targets
 
@@ -67,11 +70,11 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block throughput, strict rotation | >= 120 M/s | 120 M/s | block bench `saturation`, 8a5e9c4; sign-off of the top, 5b740d7 |
+| Block throughput, strict rotation | >= 120 M/s | 120 M/s | block bench `saturation` in the top's sign-off, T22 `--release`, b49fdd1 |
 | Full load carried (108 M/s offered) | no growing backlog | 108.11 of 108.03 M/s | same |
 | Partition latency | <= 11 cycles | 9 cycles | partition bench, E14 `--release`, 83286ca |
-| MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | sign-off of the top, 5b740d7 |
-| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh`, T20 with E12, 6598f67 (T19 the same) |
+| MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | block bench in the top's sign-off, T22 `--release`, b49fdd1 |
+| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh` in `make signoff`, T22 with E14, b49fdd1 (T20 the same) |
 | Partition routed setup, slow corner, sign-off | >= 0 ns | +0.087 ns (E13: -0.0005 ns, 1 endpoint; E12: +0.102 ns) | E14 `--release`, 83286ca |
 | Partition routed hold, every corner, sign-off | >= 0 ns | met (0.082 ns; E12: 0.072 ns) | E14 `--release`, 83286ca |
 | Partition clock port skew, sign-off | <= 0.5 ns | 0.385 ns at the slow corner, after the ECO's latency chain cuts (E12: 0.398 ns; E8: 0.516 ns) | E14, 83286ca |
@@ -86,32 +89,32 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Partition spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | passes: 2.67% in 70 groups, reach 117.6 um (E8: group 22 at 60.5 um) | `scripts/check_decap_spares.py` in `make signoff`, E14, 83286ca |
 | Partition decap | >= 4% | 4.81% (E12: 4.82%) | same |
 | Partition IR and strap current | within the shares | 0.095% at 1.25 x full load against 0.75%, worst share Metal1 0.10 of its limit | `scripts/check_ir_em.py` in `make signoff`, E14, 83286ca |
-| Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E12, top T20; 2,478 flops on the longest chain) | `make top-scan`, T20, 6598f67 |
+| Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E14, top T22; 2,478 flops on the longest chain) | `make top-scan` in `make signoff`, T22 with E14, c9b8e2e |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
-| Top after clock tree | >= 0 ns | -0.012 ns, 1 endpoint (T18: -0.473 ns; T16: -1.203 ns) | T19, 8a75851 |
-| Top at global route | >= 0 ns | setup -0.876 ns, hold -0.346 ns (T18: -1.224 ns) | T19, 8a75851 |
-| Top global route overflow | 0 | 0 (T5: 224,094) | T19, 8a75851 |
-| Top detailed route | 0 violations | 0, 3.26 m of wire (T10 on the platform's tracks: 6,688 after 5) | T19, 8a75851 |
-| Top routed setup, slow corner, sign-off | >= 0 ns | +0.126 ns in func and mbist, worst the south counter memory's read into its collar; the order-queue paths of T19 met after the second ECO round (T19: -0.237 ns over 83; T18: -0.311 ns over 100) | T20, b2d41e9 |
-| Top routed hold, every corner, sign-off | >= 0 ns | met, +0.047 ns at the fast corner (T19: +0.041 ns) | T20, b2d41e9 |
-| Top fanout, slew, capacitance, port buffers, sign-off | no violation | none (T18: one clock buffer at fanout 16) | T20, b2d41e9 |
-| Top antenna, sign-off | ratio <= 200 | passes (T15: 4 nets over, 209.3 to 551.4) | T20, b2d41e9 |
-| Top DRC, main rules | clean | clean: no marker on the main, front-end, well and density decks (T19 the same; T18: 8,820 fill markers at the copies' edges and 16,384 off-grid pin markers inside the kit's SRAMs) | T20, b2d41e9 |
-| Top LVS | clean | clean, the partition taken from its own passing run | T20, b2d41e9 |
-| Flat timing, both final netlists | >= 0 ns | passes in every mode at both corners: slow setup +0.102 ns (func, mbist), recovery into the partition copies +0.24 ns, scan +3.676 ns, hold 0.063 ns; fast hold 0.047 ns (T19: -0.237 ns setup and -0.122 ns recovery) | `scripts/flat_timing.sh`, T20 with E12, 6598f67 |
-| Top decap | >= 4% | 4.56%: the second ECO round puts 501 decap cells back into free rows ahead of its reroute (T19: 3.97%, T15: 3.55%) | `scripts/check_decap_spares.py`, T20, 6598f67 |
+| Top after clock tree | >= 0 ns | -0.012 ns, 1 endpoint (T19 the same; T18: -0.473 ns; T16: -1.203 ns) | T21, 83286ca |
+| Top at global route | >= 0 ns | setup -0.777 ns, hold -0.270 ns (T19: -0.876 ns; T18: -1.224 ns) | T21, 83286ca |
+| Top global route overflow | 0 | 0 (T5: 224,094) | T21, 83286ca |
+| Top detailed route | 0 violations | 0, 3.27 m of wire (T10 on the platform's tracks: 6,688 after 5) | T21, 83286ca |
+| Top routed setup, slow corner, sign-off | >= 0 ns | +0.040 ns in func and mbist, worst the south counter memory's read into its collar (T21: -0.006 ns at one clock-gate enable; T20: +0.126 ns) | T22 `--release`, b49fdd1 |
+| Top routed hold, every corner, sign-off | >= 0 ns | met, +0.033 ns at the fast corner (T20: +0.047 ns) | T22 `--release`, b49fdd1 |
+| Top fanout, slew, capacitance, port buffers, sign-off | no violation | none; clock port skew 0.461 ns (limit 0.5), clock-pin slew 105.5 ps (T18: one clock buffer at fanout 16) | T22 `--release`, b49fdd1 |
+| Top antenna, sign-off | ratio <= 200 | passes (T15: 4 nets over, 209.3 to 551.4); the stricter deck of the sign-off notes is a pending row | T22 `--release`, b49fdd1 |
+| Top DRC, main rules | clean | clean: no marker on the main and density decks; a release of over 10,000 cells leaves the extra rules out (T18: 8,820 fill markers at the copies' edges and 16,384 off-grid pin markers inside the kit's SRAMs) | T22 `--release`, b49fdd1 |
+| Top LVS | clean | clean, the partition taken from its own passing run | T22 `--release`, b49fdd1 |
+| Flat timing, both final netlists | >= 0 ns | passes in every mode at both corners: slow setup +0.040 ns (func, mbist), recovery into the partition copies +0.37 ns, scan +3.647 ns, hold 0.046 ns; fast hold 0.033 ns (T20: +0.102 ns setup) | `scripts/flat_timing.sh` in `make signoff`, T22 with E14, b49fdd1 |
+| Top decap | >= 4% | 4.60%: the third ECO round refills decap into free rows ahead of its reroute (T21: 4.35%; T15: 3.55%) | `scripts/check_decap_spares.py` in `make signoff`, T22, b49fdd1 |
 | Top spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | passes: 2.23% in 122 groups, reach 119.8 um, no group over 50 um (T15: 10 groups up to 119.5 um) | same |
-| Top IR and strap current | within the share | 0.412% at 1.25 x full load (0.330% at full load) against the top's 1.25%, worst segment Metal1 at 0.15 of its limit; 11.25 to 13.66 mA a tap (T15: 0.554%) | `scripts/check_ir_em.py`, `scripts/tap_currents.py`, T20, b2d41e9 |
-| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py`, T20, 6598f67 |
+| Top IR and strap current | within the share | 0.414% at 1.25 x full load (0.331% at full load) against the top's 1.25%, worst segment Metal1 at 0.13 of its limit; 11.24 to 13.66 mA a tap (T15: 0.554%) | `scripts/check_ir_em.py`, `scripts/tap_currents.py` in `make signoff`, T22, b49fdd1 |
+| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py` in `make signoff`, T22, b49fdd1 |
 | Channel between partitions | <= 40 um | 39.48 um | T14, 4359684 |
 | Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 27,020 final (E12: 26,948) | E14, 83286ca |
-| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 41,363 final (T19: 41,298) | T20, 6598f67 |
+| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 41,357 final (T20: 41,363) | T22, bf3221b |
 | Partition mutants | 85% / 70% | passed (96.7% / 75.0%) | E14 `--release`, 83286ca |
 | Partition coverage | 90% lines and branches | passed (100% / 100%: 445 lines, 186 branches) | E14 `--release`, 83286ca |
-| Block mutants | 85% / 70% | 28 of 30 (93.3%) / 18 of 20 (M2: 25 of 30 / 16 of 20) | `--only` run of the top, M3, 5c708ba |
-| Block coverage | 90% lines and branches | passed | sign-off of the top, 5b740d7 |
-| Idle power | <= 15% of full load | 12.80% of full-load standard-cell power, both final netlists with typical parasitics (T19 the same; T15: 18.54%, with the stock trees) | `scripts/idle_power.sh`, T20 with E12, 6598f67 |
+| Block mutants | 85% / 70% | 28 of 30 (93.3%) / 18 of 20 (M2: 25 of 30 / 16 of 20) | T22 `--release`, b49fdd1 |
+| Block coverage | 90% lines and branches | 100% lines (1,017), 99.6% branches (527 of 529) | T22 `--release`, b49fdd1 |
+| Idle power | <= 15% of full load | 12.78% of full-load standard-cell power, both final netlists with typical parasitics (T20: 12.80%; T15: 18.54%, with the stock trees) | `scripts/idle_power.sh` in `make signoff`, T22 with E14, b49fdd1 |
 
 ## Status
 
@@ -119,48 +122,42 @@ Closed: the specification, interface datasheet and review table; the reference
 model; the RTL of both levels, frozen (below); both benches; the four-state
 check; the MBIST fault test; scan chains of both levels with the shift
 simulation passing on all 20; both levels built by make from committed files
-to their final GDS, ECO stages included (E8 to E14, T16 to T21); the
-partition's sign-off from the release build, SIGNOFF PASS with 30 checks in
-make's run and in `signoff run --release` (run E14), with every own check of
-`make signoff` on the partition passing on it;
-the top's sign-off, SIGNOFF PASS with 30 checks (run T20), with every own
-check of `make signoff` passing on T20 and E12 (flat timing, decap and
-spares, IR and strap current, TM2.bR, MBIST and scan on the final netlists,
-four-state, idle power 12.80% of full load);
-the block mutants (28 of 30, run M3); the hand-off views (`make handoff`,
-`doc/handoff.rst`) built from E12 and T20, whose completeness check passes
-on both levels; CI.
+to their final GDS, ECO stages included (E8 to E14, T16 to T22); the
+sign-off of both levels from the release build, SIGNOFF PASS in make's runs
+and in `signoff run --release` (partition E14, top T22), with every own
+check of `make signoff` passing on them (flat timing, decap and spares, IR
+and strap current, tap currents, TM2.bR, MBIST and scan on the final
+netlists, four-state, idle power 12.78% of full load); the block mutants
+(28 of 30); the hand-off views (`make handoff`, `doc/handoff.rst`) built
+from E14 and T22, whose completeness check passes on both levels; release
+1.0 (commit b49fdd1); CI.
 
 Open (the first item is the row in `signoff/pending`):
 
-- Strict antenna deck (T20): 12 gate positions; two gates inside the
-  partition copies read cumulative ratios of 270.9 and 308.8, over the 220
-  that the sign-off notes let stand: the partition's hold buffers on its
-  `bist_cmd[15]` and `bist_cmd[18]` inputs. The top's route joins the diode
-  beside each of those two pins through a Metal5 jog, so the deck's Metal4
-  step sees no diode (read in T20's final database with
-  `scripts/pin_net_layers.tcl`); a diode inside the partition at each input
-  pin, or pin diodes joined on Metal3 and below, needs a rebuild. The rest
-  read up to 202.5 (T19: the same two positions over).
+- Strict antenna deck (T22): 6 cells. Four partition hold delay cells on
+  input ports, 47 to 65 um inside a copy's spine edge, read cumulative
+  ratios over the 220 that the sign-off notes let stand: `u_part0`'s on
+  `bist_cmd[17]` at 682.6 and on `bist_cmd[9]` at 235.3, `u_part3`'s on
+  `op_data[48]` at 281.1 and `u_part2`'s on `bist_cmd[15]` at 267.0 (T20:
+  270.9 on the same port). On T20 the same class was traced to the top's
+  route joining the diode beside the copy's pin above the layer judged
+  (`scripts/pin_net_layers.tcl`); on T22 the four nets were not traced. A
+  diode inside the partition at each input pin, or pin diodes joined on
+  Metal3 and below, needs a rebuild of both levels. The other two read
+  201.1. Sign-off's own antenna check passes.
 - The partition's timing views leave out its derates (`write_timing_model`
   ignores `set_timing_derate`; run H2): every input setup and hold arc is
   short by 5% of the partition's internal path and clock, at the slow
   corner up to 0.291 ns of setup (`rst_n`: 1.742 ns against the partition's
   own 2.033 ns) and 0.198 ns of hold, at the fast corner up to 0.107 and
-  0.084 ns. Flat timing reads the derates and passes on T20; the top's
+  0.084 ns. Flat timing reads the derates and passes on T22; the top's
   second ECO round bounds its reset tree for `rst_n` (`flow/nith_pol/eco2.sdc`),
   and the views are not mended.
 - The RTL assertion in `rtl/bist_collar.sv` has no reset qualifier; the
   bench turns assertions off until the power-on reset is released (T20's
   gate-level run failed seed 1 inside the reset before that).
-- The top from the release build: T21's `signoff run --release` missed
-  setup by 6 ps at one endpoint (`runs/t21_release_top.rst`). Its third
-  ECO round gives T22 (commit bf3221b), whose own STA estimate is +0.04 ns
-  at the slow corner; T22's complete sign-off, the own checks
-  of `make signoff` that read the top, `make handoff` and `signoff run
-  --release` on the top have not run.
-- Release 1.0 is not named: the partition's release bars pass (E14), the
-  top's have not.
+- The release build is not one make from one commit (above); a rebuild of
+  both levels from release 1.0 in one make has not been run.
 
 RTL freeze: the RTL is frozen at commit 8a5e9c4, the last commit that
 changed `rtl/`. The runs since (R4, E2 to E7, T3 to T15) called for no RTL
