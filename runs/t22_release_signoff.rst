@@ -106,9 +106,20 @@ Position (um)        Cumulative       Largest step     Cell
 
 Four are over the 220 that the notes let stand, each a partition hold
 delay cell (``sg13g2_dlygate4sd3_1``) on an input port, 47 to 65 um inside
-the copy's spine edge. The top's routing of those four nets was not traced
-on T22; on T20 the same class was traced to the top's route joining the
-diode beside the copy's pin above the layer judged. Sign-off's own antenna
+the copy's spine edge. ``scripts/pin_net_layers.tcl`` on T22's final
+database shows how the top's route joins each pin's diode:
+
+- ``u_part0/bist_cmd[17]``: the diode ``antenna_in_9`` through a 21.6 um
+  Metal5 jog, while 467 um of Metal4 reach the pin's Metal3 stub;
+- ``u_part0/bist_cmd[9]``: the diode ``antenna_in_32`` through Metal4,
+  above the pin's Metal3 wire (43.7 um);
+- ``u_part2/bist_cmd[15]``: the diode ``antenna_in_610`` through Metal5;
+- ``u_part3/op_data[48]``: the diode ``antenna_in_1042`` on Metal2 beside
+  the pin. The deck still counts no diode at this gate's Metal3 step; that
+  was not explained.
+
+The kit's deck counts a diode whatever layer joins it, so only the stricter
+deck sees the first three. Sign-off's own antenna
 check passes on T22. The row ``antenna_strict`` of ``signoff/pending``
 holds these figures; mending it needs a rebuild of both levels.
 

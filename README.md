@@ -139,9 +139,11 @@ Open (the first item is the row in `signoff/pending`):
   ratios over the 220 that the sign-off notes let stand: `u_part0`'s on
   `bist_cmd[17]` at 682.6 and on `bist_cmd[9]` at 235.3, `u_part3`'s on
   `op_data[48]` at 281.1 and `u_part2`'s on `bist_cmd[15]` at 267.0 (T20:
-  270.9 on the same port). On T20 the same class was traced to the top's
-  route joining the diode beside the copy's pin above the layer judged
-  (`scripts/pin_net_layers.tcl`); on T22 the four nets were not traced. A
+  270.9 on the same port). Traced on T22 (`scripts/pin_net_layers.tcl`):
+  at three of the four pins the top's route joins the pin's diode through
+  Metal4 or Metal5, above the layer that the deck judges; at `op_data[48]`
+  the diode is joined on Metal2 and the deck still counts none at the
+  Metal3 step, which was not explained. A
   diode inside the partition at each input pin, or pin diodes joined on
   Metal3 and below, needs a rebuild of both levels. The other two read
   201.1. Sign-off's own antenna check passes.
