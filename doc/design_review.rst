@@ -78,28 +78,29 @@ The statuses that rest on more than a bench are explained below.
   cycles (T15, and again on T22 with the partition of E14).
 - For R6, the scan shift simulation of both final netlists passed on all 20
   chains with ``test_mode`` high (T15, with the partition of E7; T19 and
-  T20, with the partition of E12; T22, with the partition of E14). Both stages
-  of the reset synchronizer are scan flops on a chain, so a zero shifted
-  through them would have reset the chains had the bypass failed. No chain of
-  T15 ends on a synchronizer's first stage.
-- For R9, the spare-cell script finds a group within 120 um of every point at
-  both levels (117.6 um in E12 and E14, 119.8 um in T19, T20 and T22), and no group spans
-  more than 50 um since the spares are held fixed from the spare step on (in
-  T15 ten of the top's 122 groups had spanned up to 119.5 um). The same
-  script failed T19 on its decap share (3.97% against 4%), which R9 does not
-  cover, and passes T20 (4.56%) and T22 (4.60%).
+  T20, with the partition of E12; T22, with the partition of E14). Both
+  stages of the reset synchronizer are scan flops on a chain, so a zero
+  shifted through them would have reset the chains had the bypass failed. No
+  chain of T15 ends on a synchronizer's first stage.
+- For R9, the spare-cell script finds a group within 120 um of every point
+  at both levels (117.6 um in E12 and E14, 119.8 um in T19, T20 and T22),
+  and no group spans more than 50 um since the spares are held fixed from
+  the spare step on (in T15 ten of the top's 122 groups had spanned up to
+  119.5 um). The same script failed T19 on its decap share (3.97% against
+  4%), which R9 does not cover, and passes T20 (4.56%) and T22 (4.60%).
 - For R10, the floorplan check passed on the partition's final layout (E7),
   and the top's floorplan of run T13, on which T14 and T15 were built, passed
   its own checks with the counter memories' pins 513.72 and 514.96 um from the
   nearest partition pin cluster.
 - For R11, idle power on both final netlists is 12.78% of full load against
-  15% (T22, with the partition of E14; T19 and T20: 12.80%), where T15's stock trees gave
-  18.54%. The trees are now built of buffers up to ``sg13g2_buf_8`` with
-  ``sg13g2_buf_2`` latency chains, and the gated branches close with the
-  PONs dark.
+  15% (T22, with the partition of E14; T19 and T20: 12.80%), where T15's
+  stock trees gave 18.54%. The trees are now built of buffers up to
+  ``sg13g2_buf_8`` with ``sg13g2_buf_2`` latency chains, and the gated
+  branches close with the PONs dark.
 - For S3, the faulty-SRAM test (``tests/mbist/run.sh``) passed at commit
-  c9b8e2e in the release build's ``make signoff``, on the RTL with the collars as changed in commits bce5193 and
-  8a5e9c4, every case including its negative control.
+  c9b8e2e in the release build's ``make signoff``, on the RTL with the
+  collars as changed in commits bce5193 and 8a5e9c4, every case including
+  its negative control.
 
 2. Counter memory orientation
 =============================

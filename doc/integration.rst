@@ -450,7 +450,8 @@ The figures below rest on an abstract or on one corner, and are estimates.
   levels is written by the same command (``scripts/handoff/liberty.tcl``),
   so its input arcs leave out the derates in the same way; the block's own
   input gaps were not measured. Flat timing of both final netlists gives
-  setup +0.040 ns at the slow corner, recovery into the copies +0.37 ns, and hold +0.033 ns at the fast corner (T22 with E14).
+  setup +0.040 ns at the slow corner, recovery into the copies +0.37 ns,
+  and hold +0.033 ns at the fast corner (T22 with E14).
 - Power, supply current and static drop (section 2.2) are computed at the
   typical corner only, with each partition copy at its own run's power.
 - Idle power (12.78% of full load, T22 with E14) uses the typical parasitics.

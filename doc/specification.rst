@@ -158,7 +158,8 @@ clocked 0.880 ns before the mean at the slow corner, which the scan mode's
 1.2 ns allows, and the order queue's slots 0.96 ns before the west edge's
 registers that feed them (read on T19, and not read again on T22; the ECO
 rounds after the first leave the clocks as built). The ECO rounds met those
-paths by resizing and buffering (T19: -0.237 ns; T22: +0.040 ns).
+paths by resizing and buffering (T19: -0.237 ns); on T22 the block's worst
+setup path, +0.040 ns, lies elsewhere (a counter memory's read).
 
 3. Partition pipeline
 =====================

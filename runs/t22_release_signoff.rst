@@ -11,9 +11,10 @@ T22: sign-off of the release build, and release runs
 This record follows ``runs/t21_release_top.rst``, which ends with the top's
 third ECO round (run T22) built in the release clone at commit bf3221b. The
 same clone and build folder went on from there. Its commit moved to c9b8e2e
-and then b49fdd1, which changed the README, the pictures and the records
-only: no flow or check input changed after bf3221b, and make found every
-stage of both levels up to date by content. Times are UTC, from the tools'
+(README, picture and records) and then b49fdd1, which wrote T22's rows into
+``runs/signoff.csv`` (the figures that the record check compares) and
+changed ``signoff/pending`` and the records. No flow input changed after
+bf3221b, and make found every stage of both levels up to date by content. Times are UTC, from the tools'
 own logs and the make log's line stamps.
 
 1. Invocations
@@ -29,13 +30,19 @@ Time           Commit   What ran
                         the clone brought to that commit.
 17:32 - 18:12  c9b8e2e  The stricter antenna deck of the sign-off notes on T22's final
                         GDS, one thread (section 3).
-18:49          c9b8e2e  ``make -k -j2 signoff``: both levels' sign-off in make and
-                        every own check of ``make signoff`` (section 4).
+18:49 - 22:00  c9b8e2e  ``make -k -j2 signoff``: both levels' sign-off in make and
+                        every own check of ``make signoff`` (section 4); the clone
+                        was brought to b49fdd1 at 18:52.
 18:49 - 19:17  c9b8e2e  ``signoff run signoff/nith_pol.toml --release -j 6`` on T22,
                         its own folder: SIGNOFF FAIL, a run that could not read its
                         input (section 5). It was started beside make's own run, whose
                         partition sign-off empties ``build/signoff/pol_part`` at its
                         start; the top's run reads the partition's report from there.
+19:24 - 20:50  b49fdd1  The same release run again, in a new folder, once make's
+                        partition sign-off had written its report: SIGNOFF PASS
+                        (section 5).
+19:35 - 21:03  b49fdd1  ``make handoff``: the partition's set first, the whole set
+                        once make's top sign-off had written its extraction (section 6).
 =============  =======  ================================================================
 
 2. T22's complete sign-off
@@ -76,8 +83,9 @@ Cells (area)                    894,383 um2         894,372 um2         894,799 
   missed by 6 ps is no longer the worst path.
 - Hold: the fast corner's worst is ``u_drop_counters/memory_1_data[12]`` into
   a distributor queue slot's scan input, +0.033 ns.
-- Recovery into the partition copies and the verdict queues, from
-  ``u_reset_sync/stage2``: +1.642 ns at the slow corner.
+- Recovery from ``u_reset_sync/stage2``, worst into a verdict queue's slot
+  register: +1.642 ns at the slow corner (the copies' registers are timed
+  through the partition's views here; flat timing reads them, section 4).
 - Coverage of the block bench: lines 100% (1,017), branches 99.6% (527 of
   529).
 
