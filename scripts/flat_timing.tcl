@@ -125,6 +125,11 @@ foreach line [split $text "\n"] {
   } else {
     fail "unannotated driver '$name' not found in the design"
   }
+  # A pin with no net gives the string NULL, which the queries below would
+  # each warn of (9,238 warnings a mode on T22)
+  if {$net eq "NULL"} {
+    set net {}
+  }
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     incr unannotated
     if {$unannotated_first eq ""} {

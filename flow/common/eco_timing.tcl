@@ -15,6 +15,9 @@
 #                             placer's default)
 #   ECO_CLOCK_SPREAD          latest register clock arrival over the mean
 #                             (ns) above which latency chains are cut (none)
+#   ECO_PORT_DIODES           input ports (glob patterns) whose gates get
+#                             a diode beside them (none); ECO_PORT_DIODE_SKIP
+#                             names ports left out
 
 # Repair on the extracted layout, for what the tree stage could not see:
 # long routed wires at the SRAM outputs and the hold at the SRAM inputs.
@@ -535,9 +538,23 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 908 "Buffered $input_buffers input ports that met logic directly"
+
+# With ECO_PORT_DIODES set, the gates on input ports' nets get a diode
+# beside them (flow/common/port_diodes.tcl)
+if {[info exists ::env(ECO_PORT_DIODES)] && $::env(ECO_PORT_DIODES) ne ""} {
+  source [file join [file dirname [info script]] .. common port_diodes.tcl]
+  set port_diode_skip [expr {[info exists ::env(ECO_PORT_DIODE_SKIP)] ? $::env(ECO_PORT_DIODE_SKIP) : ""}]
+  if {[eco_port_diodes $block $::env(ECO_PORT_DIODES) $port_diode_skip] == 0} {
+    utl::error FLW 956 "ECO_PORT_DIODES names no input port that reaches a gate"
+  }
+}
 global_connect
 eco_legalize
 check_placement
+
+if {[info procs eco_port_diode_reach] ne ""} {
+  eco_port_diode_reach $block
+}
 
 # ----------------------------------------------------------------------------
 # Decap

@@ -208,6 +208,12 @@ ifeq ($(FLOW_VARIANT),eco3)
 export ECO_SETUP_MARGIN        = 0.02
 export ECO_INPUT_PORTS         = scan_in*
 export PRE_GLOBAL_ROUTE_TCL    = $(PART_DIR)/eco_drc_nets.tcl
+# Every gate on an input port but the clock gets a diode beside it, after the
+# repair, since the top's routes to the pins are long and its own diodes
+# there can be joined above the judged layer (T22's stricter antenna deck:
+# four hold cells on partition inputs over 220)
+export ECO_PORT_DIODES         = *
+export ECO_PORT_DIODE_SKIP     = clk
 endif
 
 # ----------------------------------------------------------------------------
