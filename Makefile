@@ -91,13 +91,17 @@ $(STAMPS)/part_%.settings: $(PART_CONFIG) FORCE
 $(STAMPS)/part_synth.sha256: $(call rtl_of,pol_part) $(STAMPS)/part_synth.settings \
 	flow/pol_part/flow.sdc $(PART_SDC) flow/common/synth.tcl
 #
+# The synthesized netlist is a target too, since the gate-level four-state
+# check reads it: without it an empty build stopped there (No rule to make
+# target).
+#
 # Each stage's SDC is written by the stage before it from the constraints
 # as they were then, so from the floorplan on a stage counts the SDC that it
 # reads, as the top's stages do. Run E12's floorplan and placement had read
 # an SDC written before the input delays of rsp_ready and verd_ready went
 # from 5.0 to 3.33 ns, since the floorplan's stamp counted only the
 # synthesized database, which that change left as it was.
-$(PART)/1_synth.odb $(PART)/1_synth.sdc &: $(STAMPS)/part_synth.sha256
+$(PART)/1_synth.odb $(PART)/1_synth.sdc $(PART)/1_2_yosys.v &: $(STAMPS)/part_synth.sha256
 	$(call orfs,pol_part) do-yosys-canonicalize do-yosys do-1_synth
 
 $(STAMPS)/part_floorplan.sha256: $(PART)/1_synth.odb $(PART)/1_synth.sdc $(STAMPS)/part_floorplan.settings \
