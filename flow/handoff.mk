@@ -89,7 +89,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: 
 	  $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(handoff_db_$(1))/6_final.odb \
-	constraints/$(1)/func.sdc scripts/handoff/load.tcl scripts/handoff/liberty.tcl \
+	constraints/$(1)/func.sdc scripts/handoff/load.tcl scripts/handoff/liberty.tcl scripts/view_derates.tcl \
 	$(foreach block,$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$(block)/$(block)_%.lib)
 	@mkdir -p $(HANDOFF_DIR)/logs/$(1)
 	$(call handoff_run,$(1),liberty.tcl,liberty_$$*,HANDOFF_CORNERS=$$* HANDOFF_SDC=constraints/$(1)/func.sdc)

@@ -70,6 +70,15 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name pol_part_$corner $out/pol_part_$corner.lib
 
 # ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+# write_timing_model leaves set_timing_derate out, so the input constraint
+# arcs take the derates' share here (scripts/view_derates.tcl)
+source [file join [file dirname [info script]] view_derates.tcl]
+fold_view_derates $out/pol_part_$corner.lib $out/pol_part_$corner.derates \
+  "the $corner corner from [file tail $source]"
+
+# ----------------------------------------------------------------------------
 # Abstract and pin side
 # ----------------------------------------------------------------------------
 # The partition is drawn as the north-west copy, so the spine edge is east.

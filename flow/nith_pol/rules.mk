@@ -44,7 +44,7 @@ views_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             VIEW_PROPAGATED=$(VIEW_PROPAGATED)
 
 $(STAMPS)/part_views.sha256: $(VIEW_SOURCE) constraints/pol_part/func.sdc \
-	scripts/partition_views.tcl $(STAMPS)/part_synth.settings FORCE
+	scripts/partition_views.tcl scripts/view_derates.tcl $(STAMPS)/part_synth.settings FORCE
 	@mkdir -p $(@D)
 	@(sha256sum $(sort $(filter-out FORCE,$^)); echo "propagated $(VIEW_PROPAGATED)") > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -71,7 +71,7 @@ TREE_VIEW_LIBS  := $(filter %.lib,$(TREE_VIEW_FILES))
 TREE_VIEW_SOURCE := $(PART_ECO)/6_final.odb
 
 $(STAMPS)/part_tree_views.sha256: $(TREE_VIEW_SOURCE) $(PART_ECO)/6_final.spef constraints/pol_part/func.sdc \
-	scripts/partition_views.tcl flow/common/spef_scale.py $(STAMPS)/part_synth.settings
+	scripts/partition_views.tcl scripts/view_derates.tcl flow/common/spef_scale.py $(STAMPS)/part_synth.settings
 
 $(TREE_VIEW_FILES) &: $(STAMPS)/part_tree_views.sha256
 	@mkdir -p $(TREE_VIEWS)

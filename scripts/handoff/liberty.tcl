@@ -35,6 +35,18 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set lib $out/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $lib
 
+# The partition's input constraint arcs take the derates' share, which the
+# model leaves out (scripts/view_derates.tcl); the table goes with the logs.
+# The top's model keeps its arcs as written: its inputs are bounded by
+# exceptions (rst_n and trst_n by set_max_delay -ignore_clock_latency) and
+# by a second clock, where the fold's measure, the period less the slack,
+# does not hold. Tried on T22, the fold stopped at rst_n (FLW-0513: the
+# model's 3.373 ns against a measured 5.169 ns).
+if {$level eq "pol_part"} {
+  source [file join [file dirname [info script]] .. view_derates.tcl]
+  fold_view_derates $lib $::env(HANDOFF_LOGS)/${level}_${corner}_derates.txt "$level, the $corner corner"
+}
+
 # ----------------------------------------------------------------------------
 # Supply pins
 # ----------------------------------------------------------------------------
