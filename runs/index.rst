@@ -81,4 +81,6 @@ E13   pol_part   clean build, sign-off FAIL  -0.0005     -          0.074      0
 E14   pol_part   third ECO, SIGNOFF PASS     0.087       -          0.082      0       clean     -     27,020 final           ``e13_e14_release_build``
 T21   nith_pol   release run, FAIL           -0.006      -0.006     0.033      0       clean     -     41,315 final           ``t21_release_top``
 T22   nith_pol   third ECO, SIGNOFF PASS     0.040       -          0.033      0       clean     -     41,357 final           ``t21_release_top``, ``t22_release_signoff``
+D1    pol_part   diodes at input gates, try  -           -          -          -       -         -     -                      ``d1_v1_port_diodes_view_derates``
+V1    pol_part   views with derates, try     -           -          -          -       -         -     -                      ``d1_v1_port_diodes_view_derates``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================

@@ -138,28 +138,33 @@ Open (the first item is the row in `signoff/pending`):
   input ports, 47 to 65 um inside a copy's spine edge, read cumulative
   ratios over the 220 that the sign-off notes let stand: `u_part0`'s on
   `bist_cmd[17]` at 682.6 and on `bist_cmd[9]` at 235.3, `u_part3`'s on
-  `op_data[48]` at 281.1 and `u_part2`'s on `bist_cmd[15]` at 267.0 (T20:
-  270.9 on the same port). Traced on T22 (`scripts/pin_net_layers.tcl`):
-  at three of the four pins the top's route joins the pin's diode through
-  Metal4 or Metal5, above the layer that the deck judges; at `op_data[48]`
-  the diode is joined on Metal2 and the deck still counts none at the
-  Metal3 step, which was not explained. A
-  diode inside the partition at each input pin, or pin diodes joined on
-  Metal3 and below, needs a rebuild of both levels. The other two read
-  201.1. Sign-off's own antenna check passes.
-- The partition's timing views leave out its derates (`write_timing_model`
-  ignores `set_timing_derate`; run H2): every input setup and hold arc is
+  `op_data[48]` at 281.1 and `u_part2`'s on `bist_cmd[15]` at 267.0. At
+  three of the four pins the top's route joins the pin's diode through
+  Metal4 or Metal5, above the layer that the deck judges
+  (`scripts/pin_net_layers.tcl`). From commit f9c2ac8 the partition's
+  third ECO round puts a diode beside each gate on its input ports
+  (`flow/common/port_diodes.tcl`). Tried on T22 with the partition copy
+  replaced by that round's layout of E14 (run D1,
+  `runs/d1_v1_port_diodes_view_derates.rst`), the deck found 20 markers at
+  the two positions that read 201.1 before and none over 220. The row stays
+  open until the deck has run on a build that carries the change.
+- The partition's timing views left out its derates (`write_timing_model`
+  ignores `set_timing_derate`; run H2): every input setup and hold arc was
   short by 5% of the partition's internal path and clock, at the slow
-  corner up to 0.291 ns of setup (`rst_n`: 1.742 ns against the partition's
-  own 2.033 ns) and 0.198 ns of hold, at the fast corner up to 0.107 and
-  0.084 ns. Flat timing reads the derates and passes on T22; the top's
-  second ECO round bounds its reset tree for `rst_n` (`flow/nith_pol/eco2.sdc`),
-  and the views are not mended.
+  corner up to 0.291 ns of setup (`rst_n`) and 0.198 ns of hold. From
+  commit 74d0cef the views and the partition's hand-off Liberty carry the
+  derates' share of each input check (`scripts/view_derates.tcl`, run V1:
+  430 arcs, setup +0.036 to +0.288 ns and hold +0.116 to +0.206 ns at the
+  slow corner on E14). The top's own hand-off Liberty keeps its input
+  checks derate-free: its inputs are bounded by exceptions and a second
+  clock, where the fold's measure does not hold.
 - The RTL assertion in `rtl/bist_collar.sv` has no reset qualifier; the
   bench turns assertions off until the power-on reset is released (T20's
   gate-level run failed seed 1 inside the reset before that).
-- The release build is not one make from one commit (above); a rebuild of
-  both levels from release 1.0 in one make has not been run.
+- The release build is not one make from one commit (above). A build of
+  both levels in one make from one commit, at 74d0cef with an empty build
+  folder and the two changes above, was started after release 1.0 (runs
+  E15 and T23); until it has run to its end, release 1.0 stands as built.
 
 RTL freeze: the RTL is frozen at commit 8a5e9c4, the last commit that
 changed `rtl/`. The runs since (R4, E2 to E7, T3 to T15) called for no RTL
@@ -214,7 +219,9 @@ scan inputs' functional false path, on both final netlists),
 `scripts/tap_currents.py` (the current through each supply tap),
 `scripts/pin_net_layers.tcl` (the layers of a top net at a copy's pin),
 `scripts/view_derate_gap.tcl` with `scripts/view_derate_summary.py` (the
-partition views' input arcs against the partition's derated timing) and
+partition views' input arcs against the partition's derated timing),
+`scripts/view_derates.tcl` (folds the derates into the views' input checks,
+and stops where a view is not the derate-free timing) and
 `scripts/check_drc_in_macros.py` (kept for the case that sign-off's DRC checks
 the kit's SRAM cells inside the partition copies, as on T18; since sign-off
 takes the copies as black boxes, their SRAM cells are not in its checked GDS,
