@@ -158,6 +158,16 @@ Open (the first item is the row in `signoff/pending`):
   slow corner on E14). The top's own hand-off Liberty keeps its input
   checks derate-free: its inputs are bounded by exceptions and a second
   clock, where the fold's measure does not hold.
+- Flow code left as it built the release: the top's three ECO rounds and
+  their final stages are written out rule by rule in
+  `flow/nith_pol/backend.mk` (and the partition's in the Makefile) where one
+  rule template would serve; the top's third-round section of
+  `flow/nith_pol/config.mk` repeats the second round's settings; and two
+  mends of the top's third round stand in files of their own, where they
+  belong in `flow/common/eco_timing.tcl` (setting the cells that a failed
+  antenna legalization left FIRM back to PLACED, `eco3_input.tcl`) and in
+  a refill procedure that takes the round's name (`eco3_refill.tcl`). Each
+  changes a stage's inputs, so it waits for a build that can carry it.
 - The RTL assertion in `rtl/bist_collar.sv` has no reset qualifier; the
   bench turns assertions off until the power-on reset is released (T20's
   gate-level run failed seed 1 inside the reset before that).
