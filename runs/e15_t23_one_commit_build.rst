@@ -1,0 +1,73 @@
+.. ============================================================================
+.. e15_t23_one_commit_build.rst
+.. Both levels built by one make from one commit, from an empty build folder
+.. ============================================================================
+
+===================================================
+E15 and T23: one make from one commit (in progress)
+===================================================
+
+The release build of E14 and T22 moved between five commits
+(``runs/t22_release_signoff.rst``). This build runs ``make -k -j2 signoff``
+in a fresh clone at commit 74d0cef, whose build folder was empty at the
+start, at eight threads per flow run as the configs pin them. It carries
+the two changes of runs D1 and V1: a diode beside each gate on the
+partition's input ports in its third ECO round, and the partition's views
+with the derates folded into their input checks.
+
+This record is written while the build runs; it gives what had finished
+at the time and is extended as the build goes on.
+
+Invocation
+==========
+
+- Started 2026-12-27 23:57:57 UTC at commit 74d0cef.
+- A first start at commit bb1a73c (22:49 UTC) was stopped at 23:57, in
+  the partition's final stage after its detailed route, and its folder
+  emptied, so that the build would carry the views' derate fold; nothing of
+  it was kept.
+- A start at f9c2ac8 before that stopped at once: make had no rule for the
+  partition's synthesized netlist, which the gate-level four-state check
+  reads (``No rule to make target``). Commit bb1a73c names it as a target of
+  the partition's synthesis.
+
+Progress at 03:41 UTC
+=====================
+
+========================  ==============  ===================================
+Stage                     Started (UTC)   Result
+========================  ==============  ===================================
+partition synthesis       23:58           
+partition clock tree      00:03           
+partition detailed route  00:11           5_route.odb equal, byte for byte,
+                                          to E14's of the release build
+partition ECO round 1     01:16           5_route.odb equal to E14's
+partition ECO round 2     02:43           5_route.odb equal to E14's
+kept wires (eco2w)        03:14           5_route.odb equal to E14's
+partition ECO round 3     03:26           108 port diodes, as in run D1
+top synthesis             00:06           
+top placement, repaired   00:11 to 00:24  3_place.odb equal to T22's
+========================  ==============  ===================================
+
+The equalities were read with ``cmp`` against the release build's
+databases. The top's placement reads the partition's placed views, which
+now carry the derate fold, and still came out equal to T22's: the top's
+repair at placement did not act on the partition's input checks.
+
+The third round's lines (the same as run D1's trial)::
+
+    [INFO FLW-0955] Put 108 diodes beside the gates of 108 input ports; 6 named input ports reach no gate
+    [INFO FLW-0957] 108 port diodes placed, farthest 72.48 um from a gate of its net (eco_port_diode_bist_cmd_8__0)
+    [INFO FLW-0901] After repair slow: setup 0.080 ns, hold 0.249 ns
+    [INFO FLW-0901] After repair fast: setup 1.880 ns, hold 0.081 ns
+    [INFO FLW-0902] 302 nets changed or new after the repair are routed again
+    [INFO FLW-0905] Antenna round 1: 4 diodes added by the repair
+
+Still to run
+============
+
+The partition's final stage and views, its sign-off, and then the whole
+top from its clock tree on (the tree views have changed), its three ECO
+rounds, its sign-off and every own check of ``make signoff``. After make:
+the stricter antenna deck on the top's final GDS, ``signoff run
+--release`` on both levels, and ``make handoff``.
