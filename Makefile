@@ -178,7 +178,8 @@ $(PART)/6_final.gds: $(STAMPS)/part_final.sha256
 # config's kept-wires section then take their wires back from the first
 # round (variant eco2w, flow/common/keep_wires.tcl). A third round (eco3)
 # repairs on that layout's extraction and routes again the nets that the
-# second round's detailed route left in violation; its layout is the one
+# second round's detailed route left in violation, and the kept-wire nets
+# then take their wires back once more (eco3w), whose layout is the one
 # that sign-off, the views and the hand-off read.
 PART_ECO1         := build/pol_part/results/$(PLATFORM)/pol_part/eco
 PART_ECO1_REPORTS := build/pol_part/reports/$(PLATFORM)/pol_part/eco
@@ -186,8 +187,10 @@ PART_ECO2         := build/pol_part/results/$(PLATFORM)/pol_part/eco2
 PART_ECO2_REPORTS := build/pol_part/reports/$(PLATFORM)/pol_part/eco2
 PART_ECO2W        := build/pol_part/results/$(PLATFORM)/pol_part/eco2w
 PART_ECO2W_REPORTS:= build/pol_part/reports/$(PLATFORM)/pol_part/eco2w
-PART_ECO          := build/pol_part/results/$(PLATFORM)/pol_part/eco3
-PART_ECO_REPORTS  := build/pol_part/reports/$(PLATFORM)/pol_part/eco3
+PART_ECO3         := build/pol_part/results/$(PLATFORM)/pol_part/eco3
+PART_ECO3_REPORTS := build/pol_part/reports/$(PLATFORM)/pol_part/eco3
+PART_ECO          := build/pol_part/results/$(PLATFORM)/pol_part/eco3w
+PART_ECO_REPORTS  := build/pol_part/reports/$(PLATFORM)/pol_part/eco3w
 ECO_INPUTS := flow/common/eco_timing.tcl flow/pol_part/grt.tcl flow/common/macro_clocks.tcl flow/common/clock_trim.tcl \
 	flow/common/spef_scale.py flow/pol_part/flow.sdc constraints/pol_part/func.sdc
 
@@ -281,15 +284,30 @@ $(PART_ECO2W)/6_final.spef: $(PART_ECO2W)/6_final.gds
 # (flow/common/port_diodes.tcl), which only this round reads
 $(STAMPS)/part_eco3.sha256: $(PART_ECO2W)/6_final.spef $(PART_ECO2_REPORTS)/5_eco_drc.rpt $(STAMPS)/part_eco.settings \
 	$(STAMPS)/part_eco3.settings $(ECO_INPUTS) flow/pol_part/eco_drc_nets.tcl flow/common/port_diodes.tcl
-$(PART_ECO)/5_route.odb: $(STAMPS)/part_eco3.sha256
+$(PART_ECO3)/5_route.odb: $(STAMPS)/part_eco3.sha256
 	$(call eco_round,$(PART_ECO2W),$(PART_ECO2W)/6_final.spef,eco3,$(call orfs,pol_part) \
 	  ECO_DRC_REPORT=$(abspath $(PART_ECO2_REPORTS))/5_eco_drc.rpt)
-	$(call router_clean,$(PART_ECO_REPORTS)/5_eco_drc.rpt)
+	$(call router_clean,$(PART_ECO3_REPORTS)/5_eco_drc.rpt)
+
+# The nets of the kept-wires section then take their wires back from the
+# kept-wire layout (variant eco3w), as after the second round: the third
+# round of E15, with its 108 port diodes, left the clock port's net open
+# again (RCX-0114 at the final stage, run E15), where E14's had not. Its
+# layout is the one that sign-off, the views and the hand-off read.
+$(STAMPS)/part_keep3.sha256: $(PART_ECO3)/5_route.odb $(PART_ECO2W)/5_route.odb $(STAMPS)/part_keep.settings \
+	flow/common/keep_wires.tcl
+$(PART_ECO)/5_route.odb: $(STAMPS)/part_keep3.sha256
+	mkdir -p $(@D)
+	rm -f $@
+	cp $(PART_ECO3)/5_route.odb $(@D)/5_3_keep_input.odb
+	cp $(PART_ECO3)/5_route.sdc $(PART_ECO3)/1_2_yosys.v $(@D)/
+	$(call orfs,pol_part) FLOW_VARIANT=eco3w run RUN_SCRIPT=flow/common/keep_wires.tcl \
+	  RUN_LOG_NAME_STEM=5_5_keep_wires KEEP_WIRES_FROM=$(abspath $(PART_ECO2W))/5_route.odb
 
 $(STAMPS)/part_eco3_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
 $(PART_ECO)/6_final.gds: $(STAMPS)/part_eco3_final.sha256
-	$(call part_final_gds,eco3,$(PART_ECO_REPORTS))
+	$(call part_final_gds,eco3w,$(PART_ECO_REPORTS))
 
 $(PART_ECO)/6_final.odb $(PART_ECO)/6_final.spef: $(PART_ECO)/6_final.gds
 	test -f $@

@@ -7,7 +7,7 @@ include = "signoff/pol_part.limits.toml"
 design  = "designs/pol_part.json"
 
 [vars]
-part = "build/pol_part/results/ihp-sg13g2/pol_part/eco3"
+part = "build/pol_part/results/ihp-sg13g2/pol_part/eco3w"
 
 [files]
 synth = "$part/1_2_yosys.v"
