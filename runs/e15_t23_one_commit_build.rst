@@ -63,11 +63,43 @@ The third round's lines (the same as run D1's trial)::
     [INFO FLW-0902] 302 nets changed or new after the repair are routed again
     [INFO FLW-0905] Antenna round 1: 4 diodes added by the repair
 
+The third round's final stage failed
+=====================================
+
+make stopped at 03:47:51 with status 2, in the third round's final stage,
+on the flow's own check that no routed net starts away from a pin::
+
+    [WARNING RCX-0114] Net 734 clk does not start from an iterm or a bterm.
+    make: *** [Makefile:292: build/pol_part/results/ihp-sg13g2/pol_part/eco3/6_final.gds] Error 1
+
+The third round, with its 108 port diodes and their reroute, left the clock
+port's net open near its pin, as E11's second round had
+(``runs/e10_e11_t18_closure.rst``); E14's third round, without the diodes,
+had not.
+Run D1's trial had written the same warning into its final report, which
+was not read then: the trial ran the final stage by hand, without make's
+check. The round's router report was empty, so the router did not see it.
+
+Commit 7426746 adds a stage after the third round (variant eco3w) that
+gives the kept-wire nets (``clk``) their wires back from the kept-wire
+layout, as ``flow/common/keep_wires.tcl`` does after the second round, and
+points sign-off, the views, the hand-off and the top at it. The clone was
+moved to 7426746 and ``make eco`` run at 03:50 UTC; make found the third
+round's routed database up to date by content and began with the new
+stage::
+
+    [INFO FLW-0948] clk: 64 paths of the earlier wire
+    [INFO FLW-0942] 1 nets took their wires from 5_route.odb
+
+From here the build is no longer from one commit alone: every stage that
+had run at 74d0cef has the same inputs at 7426746, which adds only the
+stage after the third round and its readers' paths.
+
 Still to run
 ============
 
-The partition's final stage and views, its sign-off, and then the whole
-top from its clock tree on (the tree views have changed), its three ECO
+The partition's final stage after the kept wires and its views, its
+sign-off, and then the whole top from its clock tree on (the tree views have changed), its three ECO
 rounds, its sign-off and every own check of ``make signoff``. After make:
 the stricter antenna deck on the top's final GDS, ``signoff run
 --release`` on both levels, and ``make handoff``.

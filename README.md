@@ -209,7 +209,8 @@ runs the sign-off function checks of both levels, the partition flow through glo
 placement and repair, the early sign-off of both levels, the floorplan check and the
 four-state simulation. `make gds` takes the partition to GDS, `make eco` repairs the
 routed partition in three rounds, with the clock wire of the first kept
-after the second, and streams the final GDS, `make signoff-pol_part` signs it off,
+after the second and taken back again after the third, and streams the
+final GDS, `make signoff-pol_part` signs it off,
 `make top-gds` takes the top to GDS, `make top-eco` repairs the routed top in three
 rounds (flow/common/eco_timing.tcl, as for the partition; `make top-eco1` and
 `make top-eco2` stop after the first and the second) and streams its final GDS,
