@@ -91,6 +91,19 @@ stage::
     [INFO FLW-0948] clk: 64 paths of the earlier wire
     [INFO FLW-0942] 1 nets took their wires from 5_route.odb
 
+The final stage passed the open-wire check and the partition's GDS was
+finished at 04:01 UTC. ``make -k -j2 signoff`` was then started again at
+04:03 UTC. It wrote the tree views of the new layout, each corner in a
+session of its own::
+
+    slow: [INFO FLW-0512] Derates folded into 430 constraint arcs of 108 inputs: setup +0.036 to +0.287 ns, hold +0.116 to +0.206 ns; 0 inputs kept as written
+    fast: [INFO FLW-0512] Derates folded into 430 constraint arcs of 108 inputs: setup +0.017 to +0.109 ns, hold +0.049 to +0.086 ns; 0 inputs kept as written
+    typ:  [INFO FLW-0512] Derates folded into 430 constraint arcs of 108 inputs: setup +0.024 to +0.173 ns, hold +0.073 to +0.128 ns; 0 inputs kept as written
+
+It then started the partition's sign-off and the top's clock tree. Both
+were stopped before they ended, when the working session closed; make
+resumes from the last finished stage.
+
 From here the build is no longer from one commit alone: every stage that
 had run at 74d0cef has the same inputs at 7426746, which adds only the
 stage after the third round and its readers' paths.
