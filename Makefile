@@ -261,15 +261,22 @@ $(STAMPS)/part_eco2.sha256: $(PART_ECO1)/6_final.spef $(STAMPS)/part_eco.setting
 $(PART_ECO2)/5_route.odb: $(STAMPS)/part_eco2.sha256
 	$(call eco_round,$(PART_ECO1),$(PART_ECO1)/6_final.spef,eco2,$(call orfs,pol_part))
 
+# SOURCE, VARIANT, FROM: the nets of the kept-wires section take their
+# wires from FROM's routed layout into a copy of SOURCE's, in VARIANT
+# (flow/common/keep_wires.tcl)
+define keep_round
+	mkdir -p $(@D)
+	rm -f $@
+	cp $(1)/5_route.odb $(@D)/5_3_keep_input.odb
+	cp $(1)/5_route.sdc $(1)/1_2_yosys.v $(@D)/
+	$(call orfs,pol_part) FLOW_VARIANT=$(2) run RUN_SCRIPT=flow/common/keep_wires.tcl \
+	  RUN_LOG_NAME_STEM=5_5_keep_wires KEEP_WIRES_FROM=$(abspath $(3))/5_route.odb
+endef
+
 $(STAMPS)/part_keep.sha256: $(PART_ECO2)/5_route.odb $(PART_ECO1)/5_route.odb $(STAMPS)/part_keep.settings \
 	flow/common/keep_wires.tcl
 $(PART_ECO2W)/5_route.odb: $(STAMPS)/part_keep.sha256
-	mkdir -p $(@D)
-	rm -f $@
-	cp $(PART_ECO2)/5_route.odb $(@D)/5_3_keep_input.odb
-	cp $(PART_ECO2)/5_route.sdc $(PART_ECO2)/1_2_yosys.v $(@D)/
-	$(call orfs,pol_part) FLOW_VARIANT=eco2w run RUN_SCRIPT=flow/common/keep_wires.tcl \
-	  RUN_LOG_NAME_STEM=5_5_keep_wires KEEP_WIRES_FROM=$(abspath $(PART_ECO1))/5_route.odb
+	$(call keep_round,$(PART_ECO2),eco2w,$(PART_ECO1))
 
 $(STAMPS)/part_eco2_final.sha256: $(PART_ECO2W)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
@@ -297,12 +304,7 @@ $(PART_ECO3)/5_route.odb: $(STAMPS)/part_eco3.sha256
 $(STAMPS)/part_keep3.sha256: $(PART_ECO3)/5_route.odb $(PART_ECO2W)/5_route.odb $(STAMPS)/part_keep.settings \
 	flow/common/keep_wires.tcl
 $(PART_ECO)/5_route.odb: $(STAMPS)/part_keep3.sha256
-	mkdir -p $(@D)
-	rm -f $@
-	cp $(PART_ECO3)/5_route.odb $(@D)/5_3_keep_input.odb
-	cp $(PART_ECO3)/5_route.sdc $(PART_ECO3)/1_2_yosys.v $(@D)/
-	$(call orfs,pol_part) FLOW_VARIANT=eco3w run RUN_SCRIPT=flow/common/keep_wires.tcl \
-	  RUN_LOG_NAME_STEM=5_5_keep_wires KEEP_WIRES_FROM=$(abspath $(PART_ECO2W))/5_route.odb
+	$(call keep_round,$(PART_ECO3),eco3w,$(PART_ECO2W))
 
 $(STAMPS)/part_eco3_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
