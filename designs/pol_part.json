@@ -53,7 +53,9 @@
       "+test=backpressure",
       "+test=reset",
       "+test=bist",
-      "+test=cases"
+      "+test=cases",
+      "+test=sweep_aging",
+      "+test=sweep_writes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1271,6 +1271,97 @@ module pol_part_tb;
     drain();
   endtask
 
+  // One pulse on the sweep bit with hold low, whatever is in flight. The
+  // interface datasheet (section 5.4) allows it outside hold, and every word
+  // reads 0 once bist_busy has fallen.
+  task automatic sweep_pulse_any();
+    int waited;
+    bist_cmd[BIST_ZERO_SWEEP_BIT] = 1'b1;
+    cycles(1);
+    bist_cmd[BIST_ZERO_SWEEP_BIT] = 1'b0;
+    cycles(1);
+    if (!bist_busy) fail("bist_busy still low two cycles after the sweep pulse");
+    waited = 2;
+    while (bist_busy) begin
+      cycles(1);
+      if (++waited > SWEEP_MAX + 4) fail("zero sweep longer than 520 cycles");
+    end
+    ref_tables.clear(now_tick);
+  endtask
+
+  // Pulse the sweep bit a given number of cycles after the last queued
+  // operation transfers (0: in the cycle of its transfer)
+  task automatic sweep_after_last(input int delay);
+    while (!(pending.size() == 1 && op_valid && op_ready)) begin
+      if (pending.size() == 0) fail("no operation left to time the sweep pulse by");
+      @(negedge clk);
+    end
+    cycles(delay);
+    sweep_pulse_any();
+  endtask
+
+  // Zero sweep against a pending aging write: port/class entries that have
+  // fully decayed are rewritten by the aging sweep, with an aging frame at
+  // every offset from the pulse and nothing in flight
+  task automatic run_sweep_aging();
+    for (int wait_cycles = 40; wait_cycles < 104; wait_cycles++) begin
+      push_write(TABLE_FLOW, 10'd0, 14'h3fff, 4'd0, 8'd0);
+      push_write(TABLE_SUBSCRIBER, 10'd0, 14'h3fff, 4'd0, 8'd0);
+      for (int entry = 0; entry < PORTCLASS_ENTRIES; entry++) begin
+        wait_room(2);
+        push_write(TABLE_PORTCLASS, 10'(entry), 14'h3fff, 4'd0, 8'd0);
+      end
+      for (int entry = 0; entry < PORTCLASS_ENTRIES; entry++) begin
+        wait_room(2);
+        push_desc(12'h000, 2'(entry >> 3), 3'(entry), 16'd700);
+      end
+      drain();
+      cycles(wait_cycles);
+      sweep_pulse(1'b0);
+      strict_reads = 1'b1;
+      push_read(TABLE_FLOW, 10'd0);
+      push_read(TABLE_SUBSCRIBER, 10'd0);
+      for (int entry = 0; entry < PORTCLASS_ENTRIES; entry++) begin
+        wait_room(2);
+        push_read(TABLE_PORTCLASS, 10'(entry));
+      end
+      drain();
+      strict_reads = 1'b0;
+    end
+  endtask
+
+  // Zero sweep against table writes in consecutive issue slots, the pulse 0
+  // to 7 cycles after the last transfer, while the writes are in flight
+  task automatic run_sweep_writes();
+    logic [9:0] flows   [4] = '{10'd624, 10'd6, 10'd516, 10'd452};
+    logic [4:0] classes [4] = '{5'd20, 5'd6, 5'd4, 5'd27};
+    for (int delay = 0; delay < 8; delay++) begin
+      foreach (flows[i])
+        push_write(TABLE_FLOW, flows[i], 14'(1000 + 10 * delay + i), 4'(i + 1), 8'(40 + i));
+      sweep_after_last(delay);
+      strict_reads = 1'b1;
+      foreach (flows[i]) push_read(TABLE_FLOW, flows[i]);
+      drain();
+      strict_reads = 1'b0;
+
+      foreach (classes[i])
+        push_write(TABLE_PORTCLASS, 10'(classes[i]), 14'(2000 + 10 * delay + i), 4'(i + 2), 8'd0);
+      sweep_after_last(delay);
+      strict_reads = 1'b1;
+      foreach (classes[i]) push_read(TABLE_PORTCLASS, 10'(classes[i]));
+      drain();
+      strict_reads = 1'b0;
+
+      foreach (flows[i])
+        push_write(TABLE_SUBSCRIBER, 10'(flows[i][7:0]), 14'(3000 + 10 * delay + i), 4'(i + 3), 8'd0);
+      sweep_after_last(delay);
+      strict_reads = 1'b1;
+      foreach (flows[i]) push_read(TABLE_SUBSCRIBER, 10'(flows[i][7:0]));
+      drain();
+      strict_reads = 1'b0;
+    end
+  endtask
+
   // Directed cases from tests/cases
   task automatic play_case(input string path);
     logic [159:0] lines [CASE_LINES];
@@ -1344,6 +1435,8 @@ module pol_part_tb;
       "reset":        run_reset();
       "bist":         run_bist();
       "cases":        run_cases();
+      "sweep_aging":  run_sweep_aging();
+      "sweep_writes": run_sweep_writes();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
