@@ -392,6 +392,14 @@ checker    3, memory cell   address
 ``bist_busy`` is high while the zero sweep runs or any operation is in
 flight, and rises within two cycles of a sweep pulse at the partition port.
 
+A sweep pulse may come while operations are in flight. The sweep starts in
+the second cycle after the pulse and, while it runs, is the only access to
+the macros. An operation that is in flight at the pulse, or that transfers
+in the cycle of the pulse or the next one, still returns its result in
+order, but what that result holds is free, and its table writes are not
+made. No operation transfers while the sweep runs. Once ``bist_busy`` falls,
+every word of the four macros reads 0 and the forwarding window is clear.
+
 6. Resets
 =========
 

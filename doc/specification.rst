@@ -264,7 +264,10 @@ meet an entry that the sweep aged on a later floor.
 
 After reset and on the MBIST exit, each partition writes zero to every word
 of its four macros and clears the forwarding window. ``op_ready`` stays low
-and ``bist_busy`` high until the sweep ends.
+and ``bist_busy`` high until the sweep ends. While the sweep runs it is the
+only access to the macros: the reads of operations, the aging reads and
+writes and any pending writeback are left out, so that every word reads 0
+when it ends (interface datasheet, section 5.4).
 
 4. Top units
 ============
