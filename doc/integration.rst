@@ -211,10 +211,12 @@ both reset wires are bounded to one ``clk`` period from the pin (8.333 ns,
 
 The budgets below are the time that the chip takes outside the block, as
 set by the locked sign-off limits and the constraints of each mode. An
-input may reach its pin up to this long after the clock edge, and an output
-must be taken this long before the next edge. Both count from the mean
-clock arrival at the block's registers (section 3), and every minimum is
-0 ns.
+input may reach its pin up to this long after the rising clock edge, and an
+output must be taken this long before the next rising edge; ``tms`` and
+``tdi`` alone count from the falling edge of ``tck``, so they reach their
+pins up to 20 ns after it, 5 ns before the rising edge that takes them. All
+count from the mean clock arrival at the block's registers (section 3), and
+every minimum is 0 ns.
 
 ================================================  =======  ====================  ===========
 Ports                                             Clock    ``func``, ``mbist``   ``scan``

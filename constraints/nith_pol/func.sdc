@@ -93,11 +93,13 @@ set_false_path -setup -from [get_ports $core_scan_in]
 # tck ports
 # ----------------------------------------------------------------------------
 # The tester drives tms and tdi from the falling edge of tck and samples tdo
-# on the rising edge, so 40% of the period is given to the outside.
+# on the rising edge, so 40% of the period is given to the outside. The
+# budget of tms and tdi counts from the falling edge (-clock_fall), which
+# leaves them the 5 ns up to the capturing rising edge inside.
 set test [at_mean_arrival tck]
 
-set_input_delay  {*}$test -max 20.0 [get_ports {tms tdi}]
-set_input_delay  {*}$test -min 0.0  [get_ports {tms tdi}]
+set_input_delay  {*}$test -clock_fall -max 20.0 [get_ports {tms tdi}]
+set_input_delay  {*}$test -clock_fall -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$test -max 20.0 [get_ports tdo]
 set_output_delay {*}$test -min 0.0  [get_ports tdo]
 
