@@ -279,9 +279,8 @@ datasheet, section 8.3). A run is made as follows.
    ``rst_n`` high, after the zero sweep that follows reset.
 2. Reset the TAP with ``trst_n``, or with five ``tck`` cycles of ``tms``
    high.
-3. Select MBIST_CTRL and shift in a 1. The run starts on a rising edge of
-   the start bit, so a bit left at 1 by an earlier run is first shifted to
-   0.
+3. Select MBIST_CTRL and shift in a 1. The run starts on the rising edge
+   of the start bit, which the Test-Logic-Reset of step 2 has cleared.
 4. The block stops intake at ``desc_*`` and ``cfg_in_*``, completes every
    accepted descriptor and request, tests the macros and sweeps every table
    and counter to zero. Its ready outputs stay low until the sweep ends.

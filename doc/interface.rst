@@ -159,6 +159,9 @@ Code    Operation         Words  Data words
 0x5     Divider read      1      none
 ======  ================  =====  ===============================================
 
+Bits of a data word that are not named above are ignored (table write
+[31:26], divider write [31:16]).
+
 Entry indexes are flow 0 to 1,023, subscriber 0 to 255 and port/class 0 to
 31, where the port/class index is {port[1:0], class}. A table write stores
 the share, the weight and, for the flow table, the subscriber index. It
@@ -168,7 +171,9 @@ field of a write to the other tables is ignored and stored as 0.
 A request is malformed when its opcode is not listed, its word count differs
 from the table, its table field is 3, its index lies beyond the table, or a
 divider write gives a value below 15. A malformed request changes nothing
-and gets an error response.
+and gets an error response. The table field and index bits [9:8] are checked
+only in table operations. Counter and divider operations ignore them, so a
+counter read of index 0x105 reads counter 5.
 
 3.2 Response packets
 --------------------
@@ -391,6 +396,10 @@ checker    3, memory cell   address
 
 ``bist_busy`` is high while the zero sweep runs or any operation is in
 flight, and rises within two cycles of a sweep pulse at the partition port.
+An operation keeps ``bist_busy`` high from its ``op_*`` transfer until one
+cycle after its result has transferred and its table writes are done. The
+sweep writes one word of every macro in each of 512 cycles, and with nothing
+in flight ``bist_busy`` falls at most 516 cycles after the pulse.
 
 A sweep pulse may come while operations are in flight. The sweep starts in
 the second cycle after the pulse and, while it runs, is the only access to
@@ -418,6 +427,7 @@ synchronized, so the internal reset ends on the second rising edge of
   or less after the internal reset ends;
 * aborts a running MBIST, which restarts only on a new rising edge of the
   start bit written through the TAP after the reset ends;
+* clears the MBIST status (busy, done, pass and every macro result);
 * leaves the TAP and its registers as they are.
 
 ``desc_ready``, ``cfg_in_ready``, ``verd_valid`` and ``cfg_out_valid`` are low
@@ -426,11 +436,11 @@ while ``rst_n`` is low and until the zero sweep ends.
 6.2 Test reset
 --------------
 
-``trst_n`` resets the TAP asynchronously to Test-Logic-Reset, with IDCODE
-selected and the MBIST start bit cleared. Its minimum assertion is one
-``tck`` period (50 ns). A test reset alone, or the Test-Logic-Reset state
-reached by ``tms``, aborts a running MBIST (section 8.3) and changes nothing
-else.
+``trst_n`` resets the TAP asynchronously to Test-Logic-Reset. Its minimum
+assertion is one ``tck`` period (50 ns). Test-Logic-Reset, whether reached
+by ``trst_n`` or by ``tms``, selects IDCODE and clears the MBIST start bit. A
+test reset alone, or the Test-Logic-Reset state reached by ``tms``, aborts a
+running MBIST (section 8.3) and changes nothing else.
 
 6.3 Both resets
 ---------------
@@ -480,9 +490,11 @@ for the responses ahead of them.
 
 MBIST stops intake at ``desc_*`` and ``cfg_in_*`` between words. Every
 accepted descriptor and request completes, and its verdict or response
-leaves, before any macro is tested. After MBIST, whether it completed or was
-aborted, every table entry and drop counter is zero, as after a reset, and
-the ports stay not ready until that zero sweep ends. The divider and the
+leaves, before any macro is tested. A request of which only some words have
+transferred when intake stops takes the rest after the run and completes
+then. After MBIST, whether it completed or was aborted, every table entry
+and drop counter is zero, as after a reset, and the ports stay not ready
+until that zero sweep ends. The divider and the
 tick count are not changed by MBIST.
 
 8. TAP and MBIST
@@ -505,7 +517,8 @@ Code    Instruction     DR bits   Register
 ======  ==============  ========  ============================================
 
 The manufacturer field of IDCODE is 0, for chip integration to set.
-Registers shift from ``tdi`` to ``tdo`` least significant bit first.
+Registers shift from ``tdi`` to ``tdo`` least significant bit first. The
+instruction register captures 0001, and MBIST_CTRL captures the start bit.
 
 8.2 MBIST status
 ----------------
@@ -544,7 +557,10 @@ Bits       Field       Meaning
 
 A run starts on a rising edge of the start bit, seen in the ``clk`` domain.
 It stops intake, waits until every queue and pipeline is empty, and pauses
-the aging. Each macro then gets an interconnect test on its functional
+the aging. ``desc_ready`` and ``cfg_in_ready`` fall within 8 cycles of
+``clk`` after the rising edge of ``tck`` that leaves Update-DR with the start
+bit at 1. A rising edge of the start bit during a run, its drain or its zero
+sweep is ignored. Each macro then gets an interconnect test on its functional
 address and data pins, with BIST enable low, that names the first failing
 pin: data pins held at 0 and at 1, then a walking one on the data pins, then
 a unique word written at address 0 and at each address with one bit set.
@@ -554,7 +570,8 @@ get the interconnect test, and port A gets March C-. All 18 macros run in
 lockstep, and the run takes less than 50,000 cycles of ``clk``. One idle
 cycle separates every change of BIST enable from the accesses around it.
 
-A test reset or Test-Logic-Reset during a run aborts it. On completion or
+A test reset or Test-Logic-Reset at any time before busy falls, the closing
+zero sweep included, aborts the run, and done stays 0. On completion or
 abort the zero sweep of section 7.5 follows, and busy falls when it ends. A
 core reset aborts a run without a sweep of its own, because the reset sweeps
 the tables.
