@@ -381,13 +381,14 @@ check-floorplan: $(foreach mode,$(MODES),$(FACTS_DIR)/$(mode).json)
 # ----------------------------------------------------------------------------
 signoff-function: function-pol_part function-nith_pol
 
-# The partition bench is short enough for its mutants and coverage in CI
+# Both benches, with coverage and mutants
 function-pol_part:
 	signoff run signoff/pol_part.toml --only lock,design,bench,coverage,mutants -j 4 \
 	  --out build/signoff_ci/pol_part
 
 function-nith_pol:
-	signoff run signoff/nith_pol.toml --only lock,design,bench --out build/signoff_ci/nith_pol
+	signoff run signoff/nith_pol.toml --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff_ci/nith_pol
 
 # Every check of the routed partition. It holds eight threads.
 signoff-pol_part: $(PART_ECO)/6_final.gds

@@ -205,7 +205,8 @@ as signed off.
 ## Build and test
 
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. It
-runs the sign-off function checks of both levels, the partition flow through global
+runs the sign-off function checks of both levels (lock, design, bench,
+coverage and mutants), the partition flow through global
 placement and repair, the early sign-off of both levels, the floorplan check and the
 four-state simulation. `make gds` takes the partition to GDS, `make eco` repairs the
 routed partition in three rounds, with the clock wire of the first kept
