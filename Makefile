@@ -290,7 +290,8 @@ $(PART_ECO2W)/6_final.spef: $(PART_ECO2W)/6_final.gds
 # it routes again, and puts a diode beside each gate on an input port
 # (flow/common/port_diodes.tcl), which only this round reads
 $(STAMPS)/part_eco3.sha256: $(PART_ECO2W)/6_final.spef $(PART_ECO2_REPORTS)/5_eco_drc.rpt $(STAMPS)/part_eco.settings \
-	$(STAMPS)/part_eco3.settings $(ECO_INPUTS) flow/pol_part/eco_drc_nets.tcl flow/common/port_diodes.tcl
+	$(STAMPS)/part_eco3.settings $(ECO_INPUTS) flow/pol_part/eco_drc_nets.tcl flow/pol_part/eco_macro_pins.tcl \
+	flow/common/port_diodes.tcl
 $(PART_ECO3)/5_route.odb: $(STAMPS)/part_eco3.sha256
 	$(call eco_round,$(PART_ECO2W),$(PART_ECO2W)/6_final.spef,eco3,$(call orfs,pol_part) \
 	  ECO_DRC_REPORT=$(abspath $(PART_ECO2_REPORTS))/5_eco_drc.rpt)

@@ -204,6 +204,9 @@ endif
 # so setup is repaired to 0.02 ns over. The hook routes again the nets that
 # the second round's detailed route left in violation (a Metal5 short to
 # VDD in E13), named by that round's report (flow/pol_part/eco_drc_nets.tcl).
+# The same hook moves each SRAM's clock buffer up its latency chain to even
+# its read and write setup, and buffers again the SRAM outputs that the
+# repair left unbuffered (run E16, flow/pol_part/eco_macro_pins.tcl).
 ifeq ($(FLOW_VARIANT),eco3)
 export ECO_SETUP_MARGIN        = 0.02
 export ECO_INPUT_PORTS         = scan_in*

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_drc_nets.tcl
-# Global-route settings, and new routes for the nets of a router report
+# Global-route settings, router-report nets and SRAM pins
 # ============================================================================
 # The hook before an ECO round's global route (PRE_GLOBAL_ROUTE_TCL). It
 # sets the partition's layers and adjustments (grt.tcl) and then destroys
@@ -48,3 +48,6 @@ if {![info exists ::eco_drc_nets_done]} {
   }
   utl::info FLW 964 "$destroyed nets of [file tail $::env(ECO_DRC_REPORT)] lose their wires"
 }
+
+# SRAM clock taps and output buffers
+source [file join [file dirname [info script]] eco_macro_pins.tcl]
