@@ -108,11 +108,13 @@ From here the build is no longer from one commit alone: every stage that
 had run at 74d0cef has the same inputs at 7426746, which adds only the
 stage after the third round and its readers' paths.
 
-Still to run
-============
+End of the build
+================
 
-The partition's final stage after the kept wires and its views, its
-sign-off, and then the whole top from its clock tree on (the tree views have changed), its three ECO
-rounds, its sign-off and every own check of ``make signoff``. After make:
-the stricter antenna deck on the top's final GDS, ``signoff run
---release`` on both levels, and ``make handoff``.
+The build folder did not survive to the next session: the build machine
+was replaced, and with it the folder that held E15's databases and T23's
+placement and clock tree. The build was not resumed. The next build, E16
+and T24 (``runs/e16_t24_sweep_mend_build.rst``), starts from an empty
+folder again and carries the partition's RTL change for the zero sweep as
+well as every change of this one, so E15 and T23 end here without a
+sign-off. Release 1.0 (E14, T22) is not affected.

@@ -83,6 +83,9 @@ T21   nith_pol   release run, FAIL           -0.006      -0.006     0.033      0
 T22   nith_pol   third ECO, SIGNOFF PASS     0.040       -          0.033      0       clean     -     41,357 final           ``t21_release_top``, ``t22_release_signoff``
 D1    pol_part   diodes at input gates, try  -           -          -          -       -         -     -                      ``d1_v1_port_diodes_view_derates``
 V1    pol_part   views with derates, try     -           -          -          -       -         -     -                      ``d1_v1_port_diodes_view_derates``
-E15   pol_part   one-commit build, running   -           -          -          -       -         -     -                      ``e15_t23_one_commit_build``
-T23   nith_pol   one-commit build, running   -           -          -          -       -         -     -                      ``e15_t23_one_commit_build``
+E15   pol_part   one-commit build, lost      -           -          -          -       -         -     -                      ``e15_t23_one_commit_build``
+T23   nith_pol   one-commit build, lost      -0.012 CTS  -          -          -       -         -     -                      ``e15_t23_one_commit_build``
+E16   pol_part   first pass, sign-off FAIL   -0.128      -1.221     0.040      0       clean     -     26,973 final           ``e16_t24_sweep_mend_build``
+E16   pol_part   SRAM clock taps, PASS       0.042       -          0.039      0       clean     -     26,981 final           ``e16_t24_sweep_mend_build``
+T24   nith_pol   sweep mend, running         -0.017 CTS  -          -          -       -         -     -                      ``e16_t24_sweep_mend_build``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================

@@ -9,8 +9,8 @@ in descriptor order, at up to 120 M descriptors/s. It is built in IHP SG13G2 at
 
 ![Routed partition](doc/images/pol_part_layout.png)
 
-The picture is the partition's signed-off layout of run E14 (GDS), built
-by the release build's make at commit 83286ca (`flow/common/layout_picture.py`,
+The picture is the partition's signed-off layout of run E16 (GDS), built
+by make in the E16 build clone at commit de0ede5 (`flow/common/layout_picture.py`,
 the Makefile's picture rule), with the four table macros stacked against the
 west edge and the logic bands between them.
 
@@ -24,7 +24,14 @@ spine, the counter memories across the spine's ends, and the TopMetal1 and
 TopMetal2 grid over the whole block.
 
 **Both levels are signed off from the release build, and release 1.0 is
-commit b49fdd1.** The release build is `make -k signoff` in a fresh clone
+commit b49fdd1.** Since then the partition's RTL has changed (the zero
+sweep owns the macro ports while it runs, commit 62f7ff3) and so have the
+top's `tms` and `tdi` constraints (commit b4cf567). The partition of this
+RTL, run E16, has SIGNOFF PASS in make's own sign-off run at commit
+de0ede5, with every own check of the partition passing; the top around it,
+run T24, is still being built and is not signed off, and neither level has
+had its `--release` run (`runs/e16_t24_sweep_mend_build.rst`). The figures
+below are release 1.0's unless a row names E16. The release build is `make -k signoff` in a fresh clone
 with an empty build folder of its own, followed by `signoff run --release`
 on each level (`runs/e13_e14_release_build.rst`,
 `runs/t21_release_top.rst`, `runs/t22_release_signoff.rst`).
@@ -75,20 +82,20 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Partition latency | <= 11 cycles | 9 cycles | partition bench, E14 `--release`, 83286ca |
 | MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | block bench in the top's sign-off, T22 `--release`, b49fdd1 |
 | MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh` in `make signoff`, T22 with E14, b49fdd1 (T20 the same) |
-| Partition routed setup, slow corner, sign-off | >= 0 ns | +0.087 ns (E13: -0.0005 ns, 1 endpoint; E12: +0.102 ns) | E14 `--release`, 83286ca |
-| Partition routed hold, every corner, sign-off | >= 0 ns | met (0.082 ns; E12: 0.072 ns) | E14 `--release`, 83286ca |
-| Partition clock port skew, sign-off | <= 0.5 ns | 0.385 ns at the slow corner, after the ECO's latency chain cuts (E12: 0.398 ns; E8: 0.516 ns) | E14, 83286ca |
-| Partition power, sign-off workload | estimate | 17.24 mW (E12 the same; E7: 21.65 mW) | E14 `--release`, 83286ca |
-| Partition capacitance, slew and port buffers, sign-off | no violation | none (E10: one SRAM output at 73.9 fF, scan_in[2] unbuffered) | E14 `--release`, 83286ca |
+| Partition routed setup, slow corner, sign-off | >= 0 ns | E16: +0.042 ns, the aging sweep's subscriber write into the subscriber SRAM's enable (first E16 pass: -0.128 ns at the flow SRAMs' reads; E14: +0.087 ns) | E16, make's sign-off, de0ede5 |
+| Partition routed hold, every corner, sign-off | >= 0 ns | E16: met, 0.039 ns (E14: 0.082 ns) | E16, de0ede5 |
+| Partition clock port skew, sign-off | <= 0.5 ns | E16: 0.498 ns, 2 ps inside the limit (E14: 0.385 ns; E8: 0.516 ns) | E16, de0ede5 |
+| Partition power, sign-off workload | estimate | E16: 17.35 mW (E14: 17.24 mW; E7: 21.65 mW) | E16, de0ede5 |
+| Partition capacitance, slew and port buffers, sign-off | no violation | E16: none (first E16 pass: 4 flow SRAM outputs up to 71.4 fF; E10: 73.9 fF) | E16, de0ede5 |
 | Partition antenna, sign-off | ratio <= 200 | passes (E4: 2 nets at 238.3 and 247.5) | E14 `--release`, 83286ca |
 | Partition detailed route and opens | 0 violations, no open | 0 violations, no open (E13: a Metal5 short to VDD; E11: clk in two pieces) | E14 `--release`, 83286ca |
 | Partition DRC | clean | clean on the main rules; a release of over 10,000 cells leaves the extra rules out | E14 `--release`, 83286ca |
 | Partition LVS | clean | clean (E13: the Metal5 short; E11: the clk open) | E14 `--release`, 83286ca |
 | Partition Activ / Metal1-5 density | >= 35% | judged on the block since the lock's change; the GDS keeps its fill (E7: 35.63% Activ) | E7, 7b60942 |
 | Partition utilization, final | 52% +/- 3 | 49.9% as the plan defines it (E7: 53.3%, before the smaller tree) | `make check-floorplan` on the final layout, E8, 59420c9 |
-| Partition spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | passes: 2.67% in 70 groups, reach 117.6 um (E8: group 22 at 60.5 um) | `scripts/check_decap_spares.py` in `make signoff`, E14, 83286ca |
-| Partition decap | >= 4% | 4.81% (E12: 4.82%) | same |
-| Partition IR and strap current | within the shares | 0.095% at 1.25 x full load against 0.75%, worst share Metal1 0.10 of its limit | `scripts/check_ir_em.py` in `make signoff`, E14, 83286ca |
+| Partition spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | E16: 2.64% in 70 groups, reach 117.1 um (E14: 2.67%, 117.6 um; E8: group 22 at 60.5 um) | `scripts/check_decap_spares.py` in `make signoff`, E16, de0ede5 |
+| Partition decap | >= 4% | E16: 4.76% (E14: 4.81%) | same |
+| Partition IR and strap current | within the shares | E16: 0.082% at 1.25 x full load against 0.75%, worst share Metal1 0.11 of its limit (E14: 0.095%) | `scripts/check_ir_em.py` in `make signoff`, E16, de0ede5 |
 | Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E14, top T22; 2,478 flops on the longest chain) | `make top-scan` in `make signoff`, T22 with E14, c9b8e2e |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
@@ -110,10 +117,10 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Channel between partitions | <= 40 um | 39.48 um | T14, 4359684 |
 | Partition cells (plan 17,000) | 1.5 x 34,000 | 20,718 synthesized, 27,020 final (E12: 26,948) | E14, 83286ca |
 | Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 41,357 final (T20: 41,363) | T22, bf3221b |
-| Partition mutants | 85% / 70% | passed (96.7% / 75.0%) | E14 `--release`, 83286ca |
-| Partition coverage | 90% lines and branches | passed (100% / 100%: 445 lines, 186 branches) | E14 `--release`, 83286ca |
-| Block mutants | 85% / 70% | 28 of 30 (93.3%) / 18 of 20 (M2: 25 of 30 / 16 of 20) | T22 `--release`, b49fdd1 |
-| Block coverage | 90% lines and branches | 100% lines (1,017), 99.6% branches (527 of 529) | T22 `--release`, b49fdd1 |
+| Partition mutants | 85% / 70% | passed (96.7% / 75.0%), the same on the mended RTL | E14 `--release`, 83286ca; function checks at 62f7ff3 |
+| Partition coverage | 90% lines and branches | passed (100% / 100%: 449 lines, 187 branches on the mended RTL; E14: 445, 186) | function checks at 62f7ff3 |
+| Block mutants | 85% / 70% | 28 of 30 (93.3%) / 18 of 20, the same on the mended RTL (M2: 25 of 30 / 16 of 20) | T22 `--release`, b49fdd1; function checks at 62f7ff3 |
+| Block coverage | 90% lines and branches | 100% lines (1,021), 99.6% branches (528 of 530) on the mended RTL (T22: 1,017, 527 of 529) | function checks at 62f7ff3 |
 | Idle power | <= 15% of full load | 12.78% of full-load standard-cell power, both final netlists with typical parasitics (T20: 12.80%; T15: 18.54%, with the stock trees) | `scripts/idle_power.sh` in `make signoff`, T22 with E14, b49fdd1 |
 
 ## Status
@@ -171,15 +178,18 @@ Open (the first item is the row in `signoff/pending`):
 - The RTL assertion in `rtl/bist_collar.sv` has no reset qualifier; the
   bench turns assertions off until the power-on reset is released (T20's
   gate-level run failed seed 1 inside the reset before that).
-- The release build is not one make from one commit (above). A build of
-  both levels in one make from one commit, at 74d0cef with an empty build
-  folder and the two changes above, was started after release 1.0 (runs
-  E15 and T23); until it has run to its end, release 1.0 stands as built.
+- The release build is not one make from one commit (above). The build
+  of both levels in one make from one commit that was started after release
+  1.0 (E15 and T23, at 74d0cef) was lost with its build folder before it
+  ended. Build E16/T24 carries its changes and the zero-sweep mend
+  (`runs/e16_t24_sweep_mend_build.rst`), and its state is given at the
+  top of this file.
 
-RTL freeze: the RTL is frozen at commit 8a5e9c4, the last commit that
-changed `rtl/`. The runs since (R4, E2 to E7, T3 to T15) called for no RTL
-change; from here on an RTL change names the report, review finding
-or failing test that asks for it. The outline that 52% utilization gives
+RTL freeze: the RTL was frozen at commit 8a5e9c4. The runs after it (R4,
+E2 to E7, T3 to T15) called for no RTL change, and an RTL change names the
+report, review finding or failing test that asks for it. Commit 62f7ff3
+changed `rtl/pol_part_access.sv` for the partition bench's `sweep_aging`
+and `sweep_writes` runs, which fail on the RTL before it. The outline that 52% utilization gives
 each level is in the specification (7.3 Outline): partition 1459.20 x
 974.28 um (1.422 mm2), block 3816.96 x 2008.56 um (7.667 mm2). The
 block's outline grew by 4.80 um of spine width when the counter memories
