@@ -126,3 +126,17 @@ port skew of 0.498 ns leaves 2 ps to the limit of the specification; it
 was not looked into further in this run. The record check compared the
 partition's figures with ``runs/signoff.csv`` and passed, so the record
 was not written again.
+
+The partition's release run
+===========================
+
+``signoff run signoff/pol_part.toml --release -j 6 --out
+build/signoff/pol_part_release`` in the build clone at de0ede5, 19:48 to
+20:09 UTC, beside the top's detailed route
+(``runs/excerpts/pol_part_e16_release.txt``)::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS pol_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of make's run: setup +0.042 ns, hold 0.039 ns,
+port skew 0.498 ns, 17.35 mW.

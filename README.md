@@ -27,10 +27,11 @@ TopMetal2 grid over the whole block.
 commit b49fdd1.** Since then the partition's RTL has changed (the zero
 sweep owns the macro ports while it runs, commit 62f7ff3) and so have the
 top's `tms` and `tdi` constraints (commit b4cf567). The partition of this
-RTL, run E16, has SIGNOFF PASS in make's own sign-off run at commit
-de0ede5, with every own check of the partition passing; the top around it,
-run T24, is still being built and is not signed off, and neither level has
-had its `--release` run (`runs/e16_t24_sweep_mend_build.rst`). The figures
+RTL, run E16, has SIGNOFF PASS in make's own sign-off run and in
+`signoff run --release` at commit de0ede5, with the partition's own checks
+passing (`runs/excerpts/pol_part_e16_release.txt`); the top around it, run
+T24, is still being built and is not signed off
+(`runs/e16_t24_sweep_mend_build.rst`). The figures
 below are release 1.0's unless a row names E16. The release build is `make -k signoff` in a fresh clone
 with an empty build folder of its own, followed by `signoff run --release`
 on each level (`runs/e13_e14_release_build.rst`,
