@@ -140,3 +140,15 @@ build/signoff/pol_part_release`` in the build clone at de0ede5, 19:48 to
 
 Its figures equal those of make's run: setup +0.042 ns, hold 0.039 ns,
 port skew 0.498 ns, 17.35 mW.
+
+The stricter antenna deck on the partition alone
+================================================
+
+The kit's antenna deck made stricter as the sign-off notes describe was run
+on E16's final partition GDS alone (``klayout -b -r strict.drc -rd
+topcell=pol_part -rd threads=6``, 20:10 to 20:20 UTC). It flagged 10
+markers on two gate shapes at one position, near (123.1, 591) um, with a
+cumulative ratio of 200.09 after Metal3 (Metal2 138.0, Metal3 61.1), under
+the 220 that the notes let stand. This does not settle the pending row,
+which concerns the partitions' input gates under the top's long routes; the
+deck has not run on T24's GDS, which does not exist yet.
