@@ -152,3 +152,22 @@ cumulative ratio of 200.09 after Metal3 (Metal2 138.0, Metal3 61.1), under
 the 220 that the notes let stand. This does not settle the pending row,
 which concerns the partitions' input gates under the top's long routes; the
 deck has not run on T24's GDS, which does not exist yet.
+
+The top (T24)
+=============
+
+The top was built again from its clock tree on the views of E16's second
+pass. Its detailed route ended with 0 violations at about 20:09 UTC. Each
+ECO round reads the previous stage's final extraction, scaled as sign-off
+scales it, and reports its slack before and after the repair (estimates,
+not sign-off figures)::
+
+    eco1  before: setup -1.201 ns, hold -0.320 ns (slow), -0.147 ns (fast)   after: setup +0.158 ns, hold +0.050 ns (fast)
+    eco2  before: setup -0.350 ns, hold -0.002 ns (fast)                    after: setup +0.031 ns, hold +0.050 ns (fast)
+    eco3  before: setup +0.022 ns, hold +0.037 ns (fast)                    after: setup +0.037 ns, hold +0.050 ns (fast)
+
+At 21:35 UTC the third round was in its antenna repair. The top's final
+GDS, its sign-off (the routed ``tms`` and ``tdi`` paths among them), its
+``--release`` run, the own checks of ``make signoff`` that read the top,
+the stricter antenna deck on the top's GDS and ``make handoff`` have not
+run. Make resumes from the last finished stage by content.
