@@ -171,3 +171,27 @@ GDS, its sign-off (the routed ``tms`` and ``tdi`` paths among them), its
 ``--release`` run, the own checks of ``make signoff`` that read the top,
 the stricter antenna deck on the top's GDS and ``make handoff`` have not
 run. Make resumes from the last finished stage by content.
+
+The top's final stage passed make's open-wire check, and make started the
+top's sign-off (``signoff run signoff/nith_pol.toml -j 8``) before 21:45
+UTC. It had not ended when the working session closed, so its verdict was
+not read, and DRC and the record were still running. The checks that had
+ended by 22:03 UTC::
+
+    PASS  slack        60 of 60 items passed, 856 s
+    PASS  electrical   28 of 28 items passed, 842 s
+    PASS  clocks       24 of 24 items passed, 1112 s
+    PASS  sdc          30 of 30 items passed, 1113 s
+    PASS  lvs          11 of 11 items passed, 1210 s
+    PASS  scan, SCAN PASS 20 chains
+    FAIL  macros       10 of 11 items passed, 1173 s
+            fail lef/pol_part: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, the obstructions on Metal2, the obstructions on Metal3, the obstructions on Metal4, the obstructions on Metal5 and 1 more
+
+The top was floorplanned and placed with the partition's placed views, and
+sign-off compares its partition master with the tree views' LEF. In the
+placed views each layer's obstruction starts at x = 10.08 um, the core's
+edge. In E16's tree views it starts at 6.575 um. A search of the final
+partition database for instances and wires west of 10.08 um found none, so
+the shape that widens the abstract was not found in this session. This
+check fails T24 until the cause is found and either the partition or the
+top's floorplan is made again.

@@ -29,8 +29,12 @@ sweep owns the macro ports while it runs, commit 62f7ff3) and so have the
 top's `tms` and `tdi` constraints (commit b4cf567). The partition of this
 RTL, run E16, has SIGNOFF PASS in make's own sign-off run and in
 `signoff run --release` at commit de0ede5, with the partition's own checks
-passing (`runs/excerpts/pol_part_e16_release.txt`); the top around it, run
-T24, is still being built and is not signed off
+passing (`runs/excerpts/pol_part_e16_release.txt`). The top around it,
+run T24, reached its final GDS, and its sign-off was still running when this
+revision was written. Its setup, electrical, clock, LVS and scan checks had
+passed. Its macros check had failed, because the partition abstract of
+E16's tree views has wider obstructions than the placed views that the
+top was placed with. T24 is not signed off
 (`runs/e16_t24_sweep_mend_build.rst`). The figures
 below are release 1.0's unless a row names E16. The release build is `make -k signoff` in a fresh clone
 with an empty build folder of its own, followed by `signoff run --release`
