@@ -87,5 +87,5 @@ E15   pol_part   one-commit build, lost      -           -          -          -
 T23   nith_pol   one-commit build, lost      -0.012 CTS  -          -          -       -         -     -                      ``e15_t23_one_commit_build``
 E16   pol_part   first pass, sign-off FAIL   -0.128      -1.221     0.040      0       clean     -     26,973 final           ``e16_t24_sweep_mend_build``
 E16   pol_part   SRAM clock taps, PASS       0.042       -          0.039      0       clean     -     26,981 final           ``e16_t24_sweep_mend_build``
-T24   nith_pol   sign-off running, macros F  0.022 eco2  -          -          -       -         -     -                      ``e16_t24_sweep_mend_build``
+T24   nith_pol   sign-off, macros FAIL       0.022 eco2  -          -          -       -         -     -                      ``e16_t24_sweep_mend_build``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================
