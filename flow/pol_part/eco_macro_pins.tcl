@@ -8,9 +8,9 @@
 # Run E16's sign-off missed setup by 0.128 ns on the flow SRAMs' read paths.
 # Both flow macros' clock buffers hung on the last stage of a latency chain
 # (u_mem/delaybuf_41 to 47) and were clocked 0.50 ns after the registers
-# that take their read data. Each SRAM's clock buffer is moved up its chain
-# to the stage that clocks it nearest those registers. Paths into the SRAM
-# had 0.97 ns or more of setup to give, and its input hold only gains.
+# that take their read data. Paths into the SRAM had 0.97 ns or more of
+# setup to give, and its input hold only gains, so each SRAM's clock buffer
+# is moved up its chain to the stage that evens its read and write setup.
 #
 # The same round's timing repair had taken away SRAM output buffers that the
 # round inserted (12 removed), and sign-off read 71.4 fF on A_DOUT[45] of

@@ -178,8 +178,13 @@ Open (the first item is the row in `signoff/pending`):
   mends of the top's third round stand in files of their own, where they
   belong in `flow/common/eco_timing.tcl` (setting the cells that a failed
   antenna legalization left FIRM back to PLACED, `eco3_input.tcl`) and in
-  a refill procedure that takes the round's name (`eco3_refill.tcl`). Each
-  changes a stage's inputs, so it waits for a build that can carry it.
+  a refill procedure that takes the round's name (`eco3_refill.tcl`). The
+  partition's third-round hook (`flow/pol_part/eco_macro_pins.tcl`) also
+  repeats the SRAM output buffering of `flow/common/eco_timing.tcl`,
+  because that round's timing repair removes the buffers; the mend at the
+  mechanism is to keep the repair from removing them, in
+  `eco_timing.tcl`, for every round of both levels. Each changes a stage's
+  inputs, so it waits for a build that can carry it.
 - The RTL assertion in `rtl/bist_collar.sv` has no reset qualifier; the
   bench turns assertions off until the power-on reset is released (T20's
   gate-level run failed seed 1 inside the reset before that).
