@@ -179,8 +179,10 @@ $(PART)/6_final.gds: $(STAMPS)/part_final.sha256
 # round (variant eco2w, flow/common/keep_wires.tcl). A third round (eco3)
 # repairs on that layout's extraction and routes again the nets that the
 # second round's detailed route left in violation, and the kept-wire nets
-# then take their wires back once more (eco3w), whose layout is the one
-# that sign-off, the views and the hand-off read.
+# then take their wires back once more (eco3w). A metal-only stage (eco3c,
+# flow/pol_part/eco_core_wires.tcl) then routes again every net that leaves
+# the abstract's box, so that the final abstract is the placed one; its
+# layout is the one that sign-off, the views and the hand-off read.
 PART_ECO1         := build/pol_part/results/$(PLATFORM)/pol_part/eco
 PART_ECO1_REPORTS := build/pol_part/reports/$(PLATFORM)/pol_part/eco
 PART_ECO2         := build/pol_part/results/$(PLATFORM)/pol_part/eco2
@@ -189,8 +191,10 @@ PART_ECO2W        := build/pol_part/results/$(PLATFORM)/pol_part/eco2w
 PART_ECO2W_REPORTS:= build/pol_part/reports/$(PLATFORM)/pol_part/eco2w
 PART_ECO3         := build/pol_part/results/$(PLATFORM)/pol_part/eco3
 PART_ECO3_REPORTS := build/pol_part/reports/$(PLATFORM)/pol_part/eco3
-PART_ECO          := build/pol_part/results/$(PLATFORM)/pol_part/eco3w
-PART_ECO_REPORTS  := build/pol_part/reports/$(PLATFORM)/pol_part/eco3w
+PART_ECO3W        := build/pol_part/results/$(PLATFORM)/pol_part/eco3w
+PART_ECO3W_REPORTS:= build/pol_part/reports/$(PLATFORM)/pol_part/eco3w
+PART_ECO          := build/pol_part/results/$(PLATFORM)/pol_part/eco3c
+PART_ECO_REPORTS  := build/pol_part/reports/$(PLATFORM)/pol_part/eco3c
 ECO_INPUTS := flow/common/eco_timing.tcl flow/pol_part/grt.tcl flow/common/macro_clocks.tcl flow/common/clock_trim.tcl \
 	flow/common/spef_scale.py flow/pol_part/flow.sdc constraints/pol_part/func.sdc
 
@@ -301,16 +305,35 @@ $(PART_ECO3)/5_route.odb: $(STAMPS)/part_eco3.sha256
 # kept-wire layout (variant eco3w), as after the second round: the third
 # round of E15, with its 108 port diodes, left the clock port's net open
 # again (RCX-0114 at the final stage, run E15), where E14's had not. Its
-# layout is the one that sign-off, the views and the hand-off read.
+# layout is routed once more by the metal-only stage below.
 $(STAMPS)/part_keep3.sha256: $(PART_ECO3)/5_route.odb $(PART_ECO2W)/5_route.odb $(STAMPS)/part_keep.settings \
 	flow/common/keep_wires.tcl
-$(PART_ECO)/5_route.odb: $(STAMPS)/part_keep3.sha256
+$(PART_ECO3W)/5_route.odb: $(STAMPS)/part_keep3.sha256
 	$(call keep_round,$(PART_ECO3),eco3w,$(PART_ECO2W))
+
+# The top is placed with the abstract of the placed partition, whose
+# obstructions are the core area joined with the port pins, and signed off
+# against the abstract of the final layout. The first ECO round of run E16
+# routed two nets into the die margin west of the core, which widened the
+# final abstract. This metal-only stage (variant eco3c) routes again every
+# net that leaves that box, with the margin obstructed, and stops if one
+# still leaves it. Its layout is the one that sign-off, the views and the
+# hand-off read.
+$(STAMPS)/part_core.sha256: $(PART_ECO3W)/5_route.odb $(STAMPS)/part_route.settings \
+	flow/pol_part/eco_core_wires.tcl flow/pol_part/grt.tcl
+$(PART_ECO)/5_route.odb: $(STAMPS)/part_core.sha256
+	mkdir -p $(@D)
+	rm -f $@
+	cp $(PART_ECO3W)/5_route.odb $(@D)/5_3_core_input.odb
+	cp $(PART_ECO3W)/5_route.sdc $(PART_ECO3W)/1_2_yosys.v $(@D)/
+	$(call orfs,pol_part) FLOW_VARIANT=eco3c run RUN_SCRIPT=flow/pol_part/eco_core_wires.tcl \
+	  RUN_LOG_NAME_STEM=5_6_core_wires
+	$(call router_clean,$(PART_ECO_REPORTS)/5_eco_drc.rpt)
 
 $(STAMPS)/part_eco3_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
 $(PART_ECO)/6_final.gds: $(STAMPS)/part_eco3_final.sha256
-	$(call part_final_gds,eco3w,$(PART_ECO_REPORTS))
+	$(call part_final_gds,eco3c,$(PART_ECO_REPORTS))
 
 $(PART_ECO)/6_final.odb $(PART_ECO)/6_final.spef: $(PART_ECO)/6_final.gds
 	test -f $@

@@ -11,7 +11,7 @@ design  = "designs/nith_pol.json"
 patience = 3
 
 [vars]
-part  = "build/pol_part/results/ihp-sg13g2/pol_part/eco3w"
+part  = "build/pol_part/results/ihp-sg13g2/pol_part/eco3c"
 views = "build/pol_part_views_tree"
 # The top after its third timing ECO round; -D top=...nith_pol/eco2 reads
 # the layout after the second round, -D top=...nith_pol/base the one before

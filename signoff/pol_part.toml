@@ -7,7 +7,7 @@ include = "signoff/pol_part.limits.toml"
 design  = "designs/pol_part.json"
 
 [vars]
-part = "build/pol_part/results/ihp-sg13g2/pol_part/eco3w"
+part = "build/pol_part/results/ihp-sg13g2/pol_part/eco3c"
 
 [files]
 synth = "$part/1_2_yosys.v"

@@ -16,7 +16,7 @@ PART_VIEW_DIR ?= $(PROJECT_DIR)/build/pol_part_views
 # RTL. Only synthesis is run that way, for the early sign-off run in CI,
 # which then needs no placed partition.
 PART_VIEWS ?= 1
-PART_GDS ?= $(PROJECT_DIR)/build/pol_part/results/ihp-sg13g2/pol_part/eco3w/6_final.gds
+PART_GDS ?= $(PROJECT_DIR)/build/pol_part/results/ihp-sg13g2/pol_part/eco3c/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Design
