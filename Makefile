@@ -179,7 +179,7 @@ $(PART)/6_final.gds: $(STAMPS)/part_final.sha256
 # round (variant eco2w, flow/common/keep_wires.tcl). A third round (eco3)
 # repairs on that layout's extraction and routes again the nets that the
 # second round's detailed route left in violation, and the kept-wire nets
-# then take their wires back once more (eco3w). A metal-only stage (eco3c,
+# then take their wires back once more (eco3w). A last stage (eco3c,
 # flow/pol_part/eco_core_wires.tcl) then routes again every net that leaves
 # the abstract's box, so that the final abstract is the placed one; its
 # layout is the one that sign-off, the views and the hand-off read.
@@ -315,20 +315,25 @@ $(PART_ECO3W)/5_route.odb: $(STAMPS)/part_keep3.sha256
 # obstructions are the core area joined with the port pins, and signed off
 # against the abstract of the final layout. The first ECO round of run E16
 # routed two nets into the die margin west of the core, which widened the
-# final abstract. This metal-only stage (variant eco3c) routes again every
-# net that leaves that box, with the margin obstructed, and stops if one
-# still leaves it. Its layout is the one that sign-off, the views and the
-# hand-off read.
-$(STAMPS)/part_core.sha256: $(PART_ECO3W)/5_route.odb $(STAMPS)/part_route.settings \
-	flow/pol_part/eco_core_wires.tcl flow/pol_part/grt.tcl
+# final abstract. This stage (variant eco3c) routes again every net that
+# leaves that box, with the margin obstructed, repairs antennas with the
+# ECO's antenna rounds, and stops if a net still leaves the box. Its layout
+# is the one that sign-off, the views and the hand-off read.
+$(STAMPS)/part_core.sha256: $(PART_ECO3W)/5_route.odb $(STAMPS)/part_route.settings $(STAMPS)/part_eco.settings \
+	flow/pol_part/eco_core_wires.tcl $(ECO_INPUTS)
 $(PART_ECO)/5_route.odb: $(STAMPS)/part_core.sha256
 	mkdir -p $(@D)
 	rm -f $@
 	cp $(PART_ECO3W)/5_route.odb $(@D)/5_3_core_input.odb
 	cp $(PART_ECO3W)/5_route.sdc $(PART_ECO3W)/1_2_yosys.v $(@D)/
 	$(call orfs,pol_part) FLOW_VARIANT=eco3c run RUN_SCRIPT=flow/pol_part/eco_core_wires.tcl \
-	  RUN_LOG_NAME_STEM=5_6_core_wires
+	  RUN_LOG_NAME_STEM=5_6_core_wires ECO_CORE_STEP=route
+	$(call orfs,pol_part) FLOW_VARIANT=eco3c run RUN_SCRIPT=flow/common/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_7_core_antenna ECO_FROM_ROUTED=1
 	$(call router_clean,$(PART_ECO_REPORTS)/5_eco_drc.rpt)
+	mv $@ $(@D)/5_5_core_antenna.odb
+	$(call orfs,pol_part) FLOW_VARIANT=eco3c run RUN_SCRIPT=flow/pol_part/eco_core_wires.tcl \
+	  RUN_LOG_NAME_STEM=5_8_core_finish ECO_CORE_STEP=finish
 
 $(STAMPS)/part_eco3_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_core_wires.tcl
-# Metal-only ECO: every signal wire inside the partition's abstract outline
+# ECO: every signal wire inside the partition's abstract box
 # ============================================================================
 # The partition's abstract covers each occupied layer with one obstruction,
 # the bounding box of the block's shapes (write_abstract_lef
@@ -15,12 +15,25 @@
 # abstract that its layout was made with.
 #
 # This stage reads the last round's routed layout, takes the wires of every
-# net that leaves the box, routes those nets again with routing obstructions
-# over the die margin on every routing layer, removes the obstructions and
-# writes the layout. It changes no cell. It stops if a net still leaves the
-# box, or if the route leaves a violation or an antenna over the limit.
+# net that leaves the box and routes those nets again with routing
+# obstructions over the die margin on every routing layer (ECO_CORE_STEP
+# route). The long wires that this gives two of E16's nets broke the
+# antenna rule (254.6 to 312.0 against 200 on a trial of this stage), so the
+# ECO's own antenna rounds follow, with the obstructions still in place
+# (flow/common/eco_timing.tcl with ECO_FROM_ROUTED = 1), and place the fill;
+# their result is kept as 5_5_core_antenna.odb.
+# The last step (ECO_CORE_STEP finish) removes the obstructions, and stops
+# if a net still leaves the box, if an antenna is over the limit or if the
+# layout's bounding box is not the box. Only antenna diodes and fill change.
+set step $::env(ECO_CORE_STEP)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_core_input.odb 5_route.sdc
+if {$step eq "route"} {
+  load_design 5_3_core_input.odb 5_route.sdc
+} elseif {$step eq "finish"} {
+  load_design 5_5_core_antenna.odb 5_route.sdc
+} else {
+  utl::error FLW 968 "Unknown ECO_CORE_STEP $step"
+}
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -83,10 +96,6 @@ proc outside_nets {block def_file} {
   return [lsort -unique $nets]
 }
 
-set def_file $::env(RESULTS_DIR)/5_6_core_input.def
-set nets [outside_nets $block $def_file]
-utl::info FLW 961 "[llength $nets] nets leave the box: [lrange $nets 0 19]"
-
 # Routing obstructions over the die margin outside the box, on every
 # routing layer up to the highest one that the flow routes on
 set die [$block getDieArea]
@@ -105,14 +114,25 @@ foreach layer [$tech getLayers] {
   }
 }
 
-if {[llength $nets] > 0} {
-  set obstructions {}
+if {$step eq "route"} {
+  set nets [outside_nets $block $::env(RESULTS_DIR)/5_6_core_input.def]
+  utl::info FLW 961 "[llength $nets] nets leave the box: [lrange $nets 0 19]"
+
+  set obstructions 0
   foreach layer $layers {
     foreach strip $strips {
-      lappend obstructions [odb::dbObstruction_create $block $layer {*}$strip]
+      odb::dbObstruction_create $block $layer {*}$strip
+      incr obstructions
     }
   }
-  utl::info FLW 962 "[llength $obstructions] routing obstructions on [llength $layers] layers"
+  utl::info FLW 962 "$obstructions routing obstructions on [llength $layers] layers"
+
+  # The antenna rounds place diodes, so the plain fill goes; the decap stays
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
 
   foreach name $nets {
     set net [$block findNet $name]
@@ -120,7 +140,6 @@ if {[llength $nets] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_core.rpt
@@ -132,15 +151,31 @@ if {[llength $nets] > 0} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
     -droute_end_iter 64 -verbose 1
+  # The input of the antenna rounds
+  write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+  exit
+}
 
-  foreach obstruction $obstructions {
+# Finish: the obstructions go, each matched to a strip and layer
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[lsearch -exact $layers [$box getTechLayer]] >= 0 && [lsearch -exact $strips $have] >= 0} {
     odb::dbObstruction_destroy $obstruction
+    incr removed
   }
+}
+if {$removed != [llength $layers] * [llength $strips]} {
+  utl::error FLW 969 "$removed routing obstructions found, [expr {[llength $layers] * [llength $strips]}] expected"
+}
+if {[llength [$block getObstructions]] > 0} {
+  utl::error FLW 970 "[llength [$block getObstructions]] obstructions left that this stage did not make"
 }
 
 set over [check_antennas -report_file $::env(REPORTS_DIR)/5_core_antenna.rpt]
 if {$over} {
-  utl::error FLW 964 "$over nets over the antenna limit after the reroute"
+  utl::error FLW 964 "$over nets over the antenna limit after the antenna rounds"
 }
 set left [outside_nets $block $::env(RESULTS_DIR)/5_6_core_output.def]
 if {[llength $left] > 0} {
@@ -159,4 +194,4 @@ set have [list [$written xMin] [$written yMin] [$written xMax] [$written yMax]]
 if {$have ne [list $bx0 $by0 $bx1 $by1]} {
   utl::error FLW 966 "The layout's bounding box [lmap v $have {um $v}] um is not the box"
 }
-utl::info FLW 967 "Bounding box [lmap v $have {um $v}] um, [llength $nets] nets routed again"
+utl::info FLW 967 "Bounding box [lmap v $have {um $v}] um, $removed routing obstructions removed"
