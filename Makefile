@@ -179,10 +179,11 @@ $(PART)/6_final.gds: $(STAMPS)/part_final.sha256
 # round (variant eco2w, flow/common/keep_wires.tcl). A third round (eco3)
 # repairs on that layout's extraction and routes again the nets that the
 # second round's detailed route left in violation, and the kept-wire nets
-# then take their wires back once more (eco3w). A last stage (eco3c,
-# flow/pol_part/eco_core_wires.tcl) then routes again every net that leaves
-# the abstract's box, so that the final abstract is the placed one; its
-# layout is the one that sign-off, the views and the hand-off read.
+# then take their wires back once more (eco3w). Every round routes inside
+# the abstract's box, with the die margin obstructed from the first round's
+# input on, and a last stage (eco3c, flow/pol_part/eco_core_wires.tcl)
+# removes the obstructions, so that the final abstract is the placed one;
+# its layout is the one that sign-off, the views and the hand-off read.
 PART_ECO1         := build/pol_part/results/$(PLATFORM)/pol_part/eco
 PART_ECO1_REPORTS := build/pol_part/reports/$(PLATFORM)/pol_part/eco
 PART_ECO2         := build/pol_part/results/$(PLATFORM)/pol_part/eco2
@@ -226,10 +227,15 @@ router_clean = test -f $(1) && if grep -q 'violation type' $(1); then \
 $(PART_ECO2_REPORTS)/5_eco_drc.rpt: $(PART_ECO2)/5_route.odb
 	test -f $@
 
+# The first round's input gets routing obstructions over the die margin
+# outside the abstract's box, which stay through every later round
+# (flow/pol_part/eco_core_wires.tcl; the eco3c stage below removes them)
+core_box = ECO_CORE_STEP=obstruct ECO_INPUT_ODB=$(@D)/5_3_eco_input.odb CORE_BOX_TOP_LAYER=Metal5 \
+	openroad -no_splash -exit flow/pol_part/eco_core_wires.tcl > $(@D)/5_3_core_box.log
 $(STAMPS)/part_eco.sha256: $(PART)/6_final.gds $(STAMPS)/part_route.settings $(STAMPS)/part_final.settings $(STAMPS)/part_eco.settings \
-	$(ECO_INPUTS)
+	$(ECO_INPUTS) flow/pol_part/eco_core_wires.tcl
 $(PART_ECO1)/5_route.odb: $(STAMPS)/part_eco.sha256
-	$(call eco_round,$(PART),$(PART)/6_final.spef,eco,$(call orfs,pol_part))
+	$(call eco_round,$(PART),$(PART)/6_final.spef,eco,$(call orfs,pol_part),$(core_box))
 
 # The flow's fill draws metal only, so flow/common/activ_fill.py draws the
 # Activ fill into the streamed GDS, clear of the SRAM macros
@@ -313,25 +319,18 @@ $(PART_ECO3W)/5_route.odb: $(STAMPS)/part_keep3.sha256
 
 # The top is placed with the abstract of the placed partition, whose
 # obstructions are the core area joined with the port pins, and signed off
-# against the abstract of the final layout. The first ECO round of run E16
-# routed two nets into the die margin west of the core, which widened the
-# final abstract. This stage (variant eco3c) routes again every net that
-# leaves that box, with the margin obstructed, repairs antennas with the
-# ECO's antenna rounds, and stops if a net still leaves the box. Its layout
-# is the one that sign-off, the views and the hand-off read.
-$(STAMPS)/part_core.sha256: $(PART_ECO3W)/5_route.odb $(STAMPS)/part_route.settings $(STAMPS)/part_eco.settings \
-	flow/pol_part/eco_core_wires.tcl $(ECO_INPUTS)
+# against the abstract of the final layout. The routing obstructions that
+# kept every ECO round's wires inside that box come off here (variant
+# eco3c), and the stage stops if a net leaves the box or the layout's
+# bounding box is not the box. Its layout is the one that sign-off, the
+# views and the hand-off read.
+$(STAMPS)/part_core.sha256: $(PART_ECO3W)/5_route.odb $(STAMPS)/part_route.settings \
+	flow/pol_part/eco_core_wires.tcl
 $(PART_ECO)/5_route.odb: $(STAMPS)/part_core.sha256
 	mkdir -p $(@D)
 	rm -f $@
 	cp $(PART_ECO3W)/5_route.odb $(@D)/5_3_core_input.odb
 	cp $(PART_ECO3W)/5_route.sdc $(PART_ECO3W)/1_2_yosys.v $(@D)/
-	$(call orfs,pol_part) FLOW_VARIANT=eco3c run RUN_SCRIPT=flow/pol_part/eco_core_wires.tcl \
-	  RUN_LOG_NAME_STEM=5_6_core_wires ECO_CORE_STEP=route
-	$(call orfs,pol_part) FLOW_VARIANT=eco3c run RUN_SCRIPT=flow/common/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=5_7_core_antenna ECO_FROM_ROUTED=1
-	$(call router_clean,$(PART_ECO_REPORTS)/5_eco_drc.rpt)
-	mv $@ $(@D)/5_5_core_antenna.odb
 	$(call orfs,pol_part) FLOW_VARIANT=eco3c run RUN_SCRIPT=flow/pol_part/eco_core_wires.tcl \
 	  RUN_LOG_NAME_STEM=5_8_core_finish ECO_CORE_STEP=finish
 

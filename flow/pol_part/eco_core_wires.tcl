@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_core_wires.tcl
-# ECO: every signal wire inside the partition's abstract box
+# Every signal wire of the partition's ECO rounds inside the abstract's box
 # ============================================================================
 # The partition's abstract covers each occupied layer with one obstruction,
 # the bounding box of the block's shapes (write_abstract_lef
@@ -12,25 +12,31 @@
 # subscriber collar into the die margin west of the core (x 6.72 and 9.6 um
 # against the core's 10.08 um), so the final abstract's obstructions began
 # at x 6.575 um and the top's sign-off found six differences from the
-# abstract that its layout was made with.
+# abstract that its layout was made with. Routed again after the last round
+# with the margin obstructed (run E17, first pass), those two nets needed
+# antenna diodes and their neighbours' new routes cost the subscriber SRAM's
+# enable 50 ps of setup, which sign-off then missed by 8.3 ps: the box has
+# to hold from the first round on, so that every repair sees the routes
+# that stay.
 #
-# This stage reads the last round's routed layout, takes the wires of every
-# net that leaves the box and routes those nets again with routing
-# obstructions over the die margin on every routing layer (ECO_CORE_STEP
-# route). The long wires that this gives two of E16's nets broke the
-# antenna rule (254.6 to 312.0 against 200 on a trial of this stage), so the
-# ECO's own antenna rounds follow, with the obstructions still in place
-# (flow/common/eco_timing.tcl with ECO_FROM_ROUTED = 1), and place the fill;
-# their result is kept as 5_5_core_antenna.odb.
-# The last step (ECO_CORE_STEP finish) removes the obstructions, and stops
-# if a net still leaves the box, if an antenna is over the limit or if the
-# layout's bounding box is not the box. Only antenna diodes and fill change.
+# ECO_CORE_STEP obstruct, on the first round's input (ECO_INPUT_ODB): puts
+# routing obstructions over the die margin outside the box, on every routing
+# layer up to CORE_BOX_TOP_LAYER, and takes the wires of any net that
+# leaves the box, so that the round routes it inside. The obstructions stay
+# in the database through every round and kept-wire stage.
+#
+# ECO_CORE_STEP finish, after the last kept-wire stage (variant eco3c):
+# removes them, and stops if another obstruction is left, if a net leaves
+# the box, if an antenna is over the limit or if the written layout's
+# bounding box is not the box. It changes no cell and no wire.
 set step $::env(ECO_CORE_STEP)
-source $::env(SCRIPTS_DIR)/load.tcl
-if {$step eq "route"} {
-  load_design 5_3_core_input.odb 5_route.sdc
+if {$step eq "obstruct"} {
+  read_db $::env(ECO_INPUT_ODB)
+  set top_layer $::env(CORE_BOX_TOP_LAYER)
 } elseif {$step eq "finish"} {
-  load_design 5_5_core_antenna.odb 5_route.sdc
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 5_3_core_input.odb 5_route.sdc
+  set top_layer $::env(MAX_ROUTING_LAYER)
 } else {
   utl::error FLW 968 "Unknown ECO_CORE_STEP $step"
 }
@@ -96,8 +102,7 @@ proc outside_nets {block def_file} {
   return [lsort -unique $nets]
 }
 
-# Routing obstructions over the die margin outside the box, on every
-# routing layer up to the highest one that the flow routes on
+# The margin strips outside the box, and the routing layers up to the top
 set die [$block getDieArea]
 set strips {}
 if {[$die xMin] < $bx0} { lappend strips [list [$die xMin] [$die yMin] $bx0 [$die yMax]] }
@@ -108,16 +113,27 @@ set layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     lappend layers $layer
-    if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} {
+    if {[$layer getName] eq $top_layer} {
       break
     }
   }
 }
+if {[lindex $layers end] eq "" || [[lindex $layers end] getName] ne $top_layer} {
+  utl::error FLW 971 "No routing layer $top_layer"
+}
 
-if {$step eq "route"} {
-  set nets [outside_nets $block $::env(RESULTS_DIR)/5_6_core_input.def]
-  utl::info FLW 961 "[llength $nets] nets leave the box: [lrange $nets 0 19]"
-
+if {$step eq "obstruct"} {
+  if {[llength [$block getObstructions]] > 0} {
+    utl::error FLW 970 "[llength [$block getObstructions]] obstructions in the round's input"
+  }
+  set nets [outside_nets $block [file rootname $::env(ECO_INPUT_ODB)].def]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 961 "[llength $nets] nets leave the box and lose their wires: [lrange $nets 0 19]"
   set obstructions 0
   foreach layer $layers {
     foreach strip $strips {
@@ -126,33 +142,7 @@ if {$step eq "route"} {
     }
   }
   utl::info FLW 962 "$obstructions routing obstructions on [llength $layers] layers"
-
-  # The antenna rounds place diodes, so the plain fill goes; the decap stays
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  pin_access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_core.rpt
-  foreach name $nets {
-    if {[llength [[$block findNet $name] getGuides]] == 0} {
-      utl::error FLW 963 "$name has no route guides after global route"
-    }
-  }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
-    -droute_end_iter 64 -verbose 1
-  # The input of the antenna rounds
-  write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+  write_db $::env(ECO_INPUT_ODB)
   exit
 }
 
@@ -170,16 +160,16 @@ if {$removed != [llength $layers] * [llength $strips]} {
   utl::error FLW 969 "$removed routing obstructions found, [expr {[llength $layers] * [llength $strips]}] expected"
 }
 if {[llength [$block getObstructions]] > 0} {
-  utl::error FLW 970 "[llength [$block getObstructions]] obstructions left that this stage did not make"
+  utl::error FLW 970 "[llength [$block getObstructions]] obstructions left that the rounds did not get"
 }
 
 set over [check_antennas -report_file $::env(REPORTS_DIR)/5_core_antenna.rpt]
 if {$over} {
-  utl::error FLW 964 "$over nets over the antenna limit after the antenna rounds"
+  utl::error FLW 964 "$over nets over the antenna limit"
 }
 set left [outside_nets $block $::env(RESULTS_DIR)/5_6_core_output.def]
 if {[llength $left] > 0} {
-  utl::error FLW 965 "[llength $left] nets still leave the box: [lrange $left 0 19]"
+  utl::error FLW 965 "[llength $left] nets leave the box: [lrange $left 0 19]"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
