@@ -88,4 +88,6 @@ T23   nith_pol   one-commit build, lost      -0.012 CTS  -          -          -
 E16   pol_part   first pass, sign-off FAIL   -0.128      -1.221     0.040      0       clean     -     26,973 final           ``e16_t24_sweep_mend_build``
 E16   pol_part   SRAM clock taps, PASS       0.042       -          0.039      0       clean     -     26,981 final           ``e16_t24_sweep_mend_build``
 T24   nith_pol   sign-off, macros FAIL       0.022 eco2  -          -          -       -         -     -                      ``e16_t24_sweep_mend_build``
+E17   pol_part   stage after last round      -0.008      -0.008     0.039      0       clean     -     26,985 final           ``e17_t25_core_box_build``
+E17   pol_part   box from first ECO, PASS    0.030       -          0.040      0       clean     -     26,981 final           ``e17_t25_core_box_build``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================

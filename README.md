@@ -9,8 +9,8 @@ in descriptor order, at up to 120 M descriptors/s. It is built in IHP SG13G2 at
 
 ![Routed partition](doc/images/pol_part_layout.png)
 
-The picture is the partition's signed-off layout of run E16 (GDS), built
-by make in the E16 build clone at commit de0ede5 (`flow/common/layout_picture.py`,
+The picture is the partition's signed-off layout of run E17 (GDS), built
+by make in the build clone at commit 15ce97c (`flow/common/layout_picture.py`,
 the Makefile's picture rule), with the four table macros stacked against the
 west edge and the logic bands between them.
 
@@ -27,16 +27,16 @@ TopMetal2 grid over the whole block.
 commit b49fdd1.** Since then the partition's RTL has changed (the zero
 sweep owns the macro ports while it runs, commit 62f7ff3) and so have the
 top's `tms` and `tdi` constraints (commit b4cf567). The partition of this
-RTL, run E16, has SIGNOFF PASS in make's own sign-off run and in
-`signoff run --release` at commit de0ede5, with the partition's own checks
-passing (`runs/excerpts/pol_part_e16_release.txt`). The top around it,
-run T24, reached its final GDS, and its sign-off was still running when this
-revision was written. Its setup, electrical, clock, LVS and scan checks had
-passed. Its macros check had failed, because the partition abstract of
-E16's tree views has wider obstructions than the placed views that the
-top was placed with. T24 is not signed off
-(`runs/e16_t24_sweep_mend_build.rst`). The figures
-below are release 1.0's unless a row names E16. The release build is `make -k signoff` in a fresh clone
+RTL, run E17, has SIGNOFF PASS in make's own sign-off run at commit
+15ce97c, with the partition's own checks passing
+(`runs/e17_t25_core_box_build.rst`). Every ECO round of E17 routes
+inside the partition abstract's box (the die margin is obstructed from
+the first round's input on), so the abstract of its final layout equals
+the one that the top is placed with. Run E16's first round routed two nets
+in that margin, and the top around it, run T24, failed its macros check. The top around E17, run
+T25, is being built again from its clock tree and is not signed off
+(`runs/e17_t25_core_box_build.rst`). The figures
+below are release 1.0's unless a row names E17. The release build is `make -k signoff` in a fresh clone
 with an empty build folder of its own, followed by `signoff run --release`
 on each level (`runs/e13_e14_release_build.rst`,
 `runs/t21_release_top.rst`, `runs/t22_release_signoff.rst`).
@@ -87,20 +87,20 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Partition latency | <= 11 cycles | 9 cycles | partition bench, E14 `--release`, 83286ca |
 | MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | block bench in the top's sign-off, T22 `--release`, b49fdd1 |
 | MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 pass (top and partition final netlists) | `scripts/mbist_final.sh` in `make signoff`, T22 with E14, b49fdd1 (T20 the same) |
-| Partition routed setup, slow corner, sign-off | >= 0 ns | E16: +0.042 ns, the aging sweep's subscriber write into the subscriber SRAM's enable (first E16 pass: -0.128 ns at the flow SRAMs' reads; E14: +0.087 ns) | E16, make's sign-off, de0ede5 |
-| Partition routed hold, every corner, sign-off | >= 0 ns | E16: met, 0.039 ns (E14: 0.082 ns) | E16, de0ede5 |
-| Partition clock port skew, sign-off | <= 0.5 ns | E16: 0.498 ns, 2 ps inside the limit (E14: 0.385 ns; E8: 0.516 ns) | E16, de0ede5 |
-| Partition power, sign-off workload | estimate | E16: 17.35 mW (E14: 17.24 mW; E7: 21.65 mW) | E16, de0ede5 |
-| Partition capacitance, slew and port buffers, sign-off | no violation | E16: none (first E16 pass: 4 flow SRAM outputs up to 71.4 fF; E10: 73.9 fF) | E16, de0ede5 |
+| Partition routed setup, slow corner, sign-off | >= 0 ns | E17: +0.030 ns, the aging sweep's subscriber write into the subscriber SRAM's enable (first E17 pass, with its margin nets routed again after the last round: -0.008 ns there; E16: +0.042 ns; E14: +0.087 ns) | E17, make's sign-off, 15ce97c |
+| Partition routed hold, every corner, sign-off | >= 0 ns | E17: met, 0.040 ns (E16: 0.039 ns; E14: 0.082 ns) | E17, 15ce97c |
+| Partition clock port skew, sign-off | <= 0.5 ns | E17: 0.496 ns, 4 ps inside the limit (E16: 0.498 ns; E14: 0.385 ns; E8: 0.516 ns) | E17, 15ce97c |
+| Partition power, sign-off workload | estimate | E17: 17.36 mW (E16: 17.35 mW; E14: 17.24 mW; E7: 21.65 mW) | E17, 15ce97c |
+| Partition capacitance, slew and port buffers, sign-off | no violation | E17: none (first E16 pass: 4 flow SRAM outputs up to 71.4 fF; E10: 73.9 fF) | E17, 15ce97c |
 | Partition antenna, sign-off | ratio <= 200 | passes (E4: 2 nets at 238.3 and 247.5) | E14 `--release`, 83286ca |
 | Partition detailed route and opens | 0 violations, no open | 0 violations, no open (E13: a Metal5 short to VDD; E11: clk in two pieces) | E14 `--release`, 83286ca |
 | Partition DRC | clean | clean on the main rules; a release of over 10,000 cells leaves the extra rules out | E14 `--release`, 83286ca |
 | Partition LVS | clean | clean (E13: the Metal5 short; E11: the clk open) | E14 `--release`, 83286ca |
 | Partition Activ / Metal1-5 density | >= 35% | judged on the block since the lock's change; the GDS keeps its fill (E7: 35.63% Activ) | E7, 7b60942 |
 | Partition utilization, final | 52% +/- 3 | 49.9% as the plan defines it (E7: 53.3%, before the smaller tree) | `make check-floorplan` on the final layout, E8, 59420c9 |
-| Partition spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | E16: 2.64% in 70 groups, reach 117.1 um (E14: 2.67%, 117.6 um; E8: group 22 at 60.5 um) | `scripts/check_decap_spares.py` in `make signoff`, E16, de0ede5 |
-| Partition decap | >= 4% | E16: 4.76% (E14: 4.81%) | same |
-| Partition IR and strap current | within the shares | E16: 0.082% at 1.25 x full load against 0.75%, worst share Metal1 0.11 of its limit (E14: 0.095%) | `scripts/check_ir_em.py` in `make signoff`, E16, de0ede5 |
+| Partition spare groups | >= 1.5%, reach <= 120 um, groups <= 50 um | E17: 2.64% in 70 groups, reach 117.1 um (E14: 2.67%, 117.6 um; E8: group 22 at 60.5 um) | `scripts/check_decap_spares.py` in `make signoff`, E17, 15ce97c |
+| Partition decap | >= 4% | E17: 4.76% (E14: 4.81%) | same |
+| Partition IR and strap current | within the shares | E17: 0.081% at 1.25 x full load against 0.75%, worst share Metal1 0.11 of its limit (E16: 0.082%; E14: 0.095%) | `scripts/check_ir_em.py` in `make signoff`, E17, 15ce97c |
 | Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists (partition E14, top T22; 2,478 flops on the longest chain) | `make top-scan` in `make signoff`, T22 with E14, c9b8e2e |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.154 ns | R3/R4 placement, 8a5e9c4 |
 | Top placed setup, slow corner | >= -0.42 ns | -0.384 ns (worst a scan input) | T5 placement |
@@ -191,9 +191,11 @@ Open (the first item is the row in `signoff/pending`):
 - The release build is not one make from one commit (above). The build
   of both levels in one make from one commit that was started after release
   1.0 (E15 and T23, at 74d0cef) was lost with its build folder before it
-  ended. Build E16/T24 carries its changes and the zero-sweep mend
-  (`runs/e16_t24_sweep_mend_build.rst`), and its state is given at the
-  top of this file.
+  ended. Build E16/T24 carried its changes and the zero-sweep mend
+  (`runs/e16_t24_sweep_mend_build.rst`); E17/T25 is that build carried on
+  in the same build folder from commit 15ce97c
+  (`runs/e17_t25_core_box_build.rst`), and its state is given at the top
+  of this file.
 
 RTL freeze: the RTL was frozen at commit 8a5e9c4. The runs after it (R4,
 E2 to E7, T3 to T15) called for no RTL change, and an RTL change names the
@@ -230,8 +232,9 @@ coverage and mutants), the partition flow through global
 placement and repair, the early sign-off of both levels, the floorplan check and the
 four-state simulation. `make gds` takes the partition to GDS, `make eco` repairs the
 routed partition in three rounds, with the clock wire of the first kept
-after the second and taken back again after the third, and streams the
-final GDS, `make signoff-pol_part` signs it off,
+after the second and taken back again after the third and every route
+inside the abstract's box (`flow/pol_part/eco_core_wires.tcl`), and
+streams the final GDS, `make signoff-pol_part` signs it off,
 `make top-gds` takes the top to GDS, `make top-eco` repairs the routed top in three
 rounds (flow/common/eco_timing.tcl, as for the partition; `make top-eco1` and
 `make top-eco2` stop after the first and the second) and streams its final GDS,
