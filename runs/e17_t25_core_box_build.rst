@@ -127,3 +127,8 @@ Make's own checks on the partition passed: the layout cases, decap 4.76%
 and spares 2.64% in 70 groups with a reach of 117.1 um, and a static drop
 of 0.081% at 1.25 x full load against 0.750% (worst share of a limit:
 Metal1 0.11).
+
+``signoff run signoff/pol_part.toml --release -j 4`` with an output folder
+of its own, on E17 at commit 15ce97c (01:36 to 02:00 UTC): **SIGNOFF
+PASS**, 30 checks, record check passed (excerpt
+``runs/excerpts/pol_part_e17_release.txt``).
