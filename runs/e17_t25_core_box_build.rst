@@ -132,3 +132,65 @@ Metal1 0.11).
 of its own, on E17 at commit 15ce97c (01:36 to 02:00 UTC): **SIGNOFF
 PASS**, 30 checks, record check passed (excerpt
 ``runs/excerpts/pol_part_e17_release.txt``).
+
+The top (T25)
+=============
+
+The top's floorplan and placement were kept (the placed views did not
+change), and make built it again from its clock tree on E17's tree views:
+the tree at 01:19 UTC, the detailed route with 0 violations, and the three
+ECO rounds' final GDS at 03:01 UTC. Each round's estimates on the previous
+stage's scaled extraction (not sign-off figures)::
+
+    eco1  before: setup -1.188 ns, hold -0.409 ns (slow), -0.162 ns (fast)   after: setup +0.134 ns, hold +0.050 ns (fast)
+    eco2  before: setup -0.447 ns, hold -0.009 ns (fast)                    after: setup -0.003 ns, hold +0.050 ns (fast)
+    eco3  before: setup -0.235 ns, hold +0.030 ns (fast)                    after: setup +0.001 ns, hold +0.051 ns (fast)
+
+The second and third rounds' antenna repair added 23 and 2 diodes and
+left no net over the limit.
+
+Make's sign-off of the top (``signoff run signoff/nith_pol.toml -j 8``)
+started at 03:01 UTC. The checks that had ended by 03:17 UTC::
+
+    PASS  antenna      1 of 1 items passed, 56 s
+    PASS  crossings    14 of 14 items passed, 196 s
+    PASS  bench        16 of 16 items passed, 216 s
+    PASS  electrical   28 of 28 items passed, 271 s
+    PASS  slack        60 of 60 items passed, 273 s
+    PASS  scan, SCAN PASS 20 chains
+    PASS  clocks       24 of 24 items passed, 630 s
+    PASS  sdc          30 of 30 items passed, 700 s
+    PASS  macros       11 of 11 items passed, 766 s
+    PASS  routing      6 of 6 items passed, 768 s
+    PASS  power        4 of 4 items passed, 788 s
+
+The macros check that failed T24 passes: the partition master that the top
+was made with and the tree views' LEF are the same file. The worst paths
+in sign-off's timing reports, read from
+``build/signoff/nith_pol/timing/MODE/CORNER``::
+
+    setup, slow, func and mbist   +0.0048 ns  u_counter_mem/u_mem0/u_macro to u_drop_counters/memory_0_data[2]
+    hold, fast, every mode        +0.0302 ns  u_drop_counters/memory_1_data[14] to u_distributor/g_queue[2].u_queue/slot[114]
+    scan, slow, setup             +2.308 ns   tdi to u_mbist/u_tap/dr[0] (tdi timed from the falling edge of tck)
+
+Setup is met by 4.8 ps, against T22's +0.040 ns: the third round's repair
+reached +0.001 ns on its own estimate, where T24's had reached +0.037 ns.
+
+By 03:36 UTC ir, gatesim, LVS (11 of 11), rtl and mutants had passed as
+well. DRC, goals and the record had not ended when this record was
+written, so make's sign-off verdict on T25 was not read.
+
+Not yet run on T25
+==================
+
+- The end of make's sign-off run (DRC, goals, record) and its verdict.
+- ``signoff run signoff/nith_pol.toml --release``.
+- The own checks of ``make signoff`` that read the top: flat timing in
+  every mode, decap and spares, static drop and strap current, tap
+  currents, TopMetal2 spacing, scan shift, MBIST and idle power on the final
+  netlists, four-state at gate level.
+- ``make handoff``.
+
+The stricter antenna deck of the sign-off notes was started on T25's GDS
+at 03:03 UTC and had not ended either. Make resumes from the last finished
+stage, by content.
