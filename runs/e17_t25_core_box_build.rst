@@ -177,20 +177,37 @@ Setup is met by 4.8 ps, against T22's +0.040 ns: the third round's repair
 reached +0.001 ns on its own estimate, where T24's had reached +0.037 ns.
 
 By 03:36 UTC ir, gatesim, LVS (11 of 11), rtl and mutants had passed as
-well. DRC, goals and the record had not ended when this record was
-written, so make's sign-off verdict on T25 was not read.
+well. The run ended with::
+
+    PASS  drc          3 of 3 items passed, 2570 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail excepted_endpoints: 18964, recorded as 18996 (within 0.02)
+    SIGNOFF FAIL nith_pol (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+(excerpt ``runs/excerpts/nith_pol_t25_signoff.txt``)
+
+The recorded figures in ``runs/signoff.csv`` are T22's, from its
+``--record`` run. The two counts differ by 32 endpoints (0.17%); why the
+check fails that figure under a 2% bar was not looked into. A ``--record``
+run of T25 (a complete run of about 45 minutes) would write T25's figures;
+it did not fit in this session.
 
 Not yet run on T25
 ==================
 
-- The end of make's sign-off run (DRC, goals, record) and its verdict.
-- ``signoff run signoff/nith_pol.toml --release``.
+- A ``--record`` run and ``signoff run signoff/nith_pol.toml --release``.
 - The own checks of ``make signoff`` that read the top: flat timing in
   every mode, decap and spares, static drop and strap current, tap
   currents, TopMetal2 spacing, scan shift, MBIST and idle power on the final
-  netlists, four-state at gate level.
+  netlists, four-state at gate level. Make did not reach them, since they
+  follow the top's sign-off.
 - ``make handoff``.
 
-The stricter antenna deck of the sign-off notes was started on T25's GDS
-at 03:03 UTC and had not ended either. Make resumes from the last finished
+The stricter antenna deck of the sign-off notes ran on T25's GDS from
+03:03 to 03:24 UTC and wrote 8 markers, at two gate shapes near (1455.5,
+1214.0) and (1455.5, 1216.0) um, in the categories Ant.b_Metal4,
+Ant.b_Metal5, Ant.b_TopMetal1 and Ant.b_TopMetal2 (two each). They were
+not traced to cells and their ratios were not read, so the pending row
+``antenna_strict`` stays as written. Make resumes from the last finished
 stage, by content.

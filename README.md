@@ -19,7 +19,7 @@ west edge and the logic bands between them.
 The top's final layout after its third timing ECO round, run T25 (GDS),
 built by make in the build clone at commit 15ce97c on the views of
 partition E17 (`flow/common/layout_picture.py`, the make rule's command);
-its sign-off had not ended (below). The four partitions lie beside the
+it is not signed off (below). The four partitions lie beside the
 spine, the counter memories across the spine's ends, and the TopMetal1 and
 TopMetal2 grid over the whole block.
 
@@ -35,11 +35,12 @@ the first round's input on), so the abstract of its final layout equals
 the one that the top is placed with. Run E16's first round routed two nets
 in that margin, and the top around it, run T24, failed its macros check. The top around E17, run
 T25, was built again from its clock tree to its final GDS. Make's
-sign-off of T25 had passed every check but DRC and the record when this
-revision was written (setup +0.0048 ns, hold +0.030 ns, macros, LVS,
-scan on 20 chains), and DRC was still running, so T25 is not signed off,
-and no own check of `make signoff` has run on it
-(`runs/e17_t25_core_box_build.rst`). The figures
+sign-off of T25 is SIGNOFF FAIL on the record check alone: 30 checks
+passed (setup +0.0048 ns, hold +0.030 ns, macros, DRC, LVS, scan on 20
+chains), and the record check read excepted_endpoints 18,964 against the
+18,996 of T22 in `runs/signoff.csv`, which a `--record` run of T25 has
+not yet rewritten. T25 is not signed off, and no own check of `make
+signoff` has run on it (`runs/e17_t25_core_box_build.rst`). The figures
 below are release 1.0's unless a row names E17. The release build is `make -k signoff` in a fresh clone
 with an empty build folder of its own, followed by `signoff run --release`
 on each level (`runs/e13_e14_release_build.rst`,
