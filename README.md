@@ -149,7 +149,7 @@ netlists, four-state, idle power 12.78% of full load); the block mutants
 from E14 and T22, whose completeness check passes on both levels; release
 1.0 (commit b49fdd1); CI.
 
-Open (the first item is the row in `signoff/pending`):
+Open (the first item is the `antenna_strict` row in `signoff/pending`; T25's record check is the row `nith_pol:record` there):
 
 - Strict antenna deck (T22): 6 cells. Four partition hold delay cells on
   input ports, 47 to 65 um inside a copy's spine edge, read cumulative
