@@ -506,7 +506,9 @@ check-layout-top: signoff-nith_pol
 
 # Flat timing of both final netlists, written again with their antenna
 # diodes, whose pins the extraction names. Each corner reads the parasitics
-# that sign-off extracted at it, for the top and for one partition copy.
+# that sign-off extracted at it, for the top and for one partition copy,
+# and each mode and corner the constraints as sign-off resolved them, so
+# that the ports are timed from sign-off's reference registers.
 FLAT_NETLISTS := build/h_sta/netlists
 spef_of = $(firstword $(wildcard $(1)/parasitics/$(2)_*.spef) $(1)/parasitics/$(2)_missing.spef)
 
@@ -520,9 +522,9 @@ $(FLAT_NETLISTS)/part_6_final.v: $(PART_ECO)/6_final.odb scripts/timing_netlist.
 
 check-flat-timing: signoff-nith_pol signoff-pol_part $(FLAT_NETLISTS)/top_6_final.v $(FLAT_NETLISTS)/part_6_final.v
 	scripts/flat_timing.sh -t $(FLAT_NETLISTS)/top_6_final.v -p $(FLAT_NETLISTS)/part_6_final.v -c slow \
-	  -s $(call spef_of,$(TOP_SIGNOFF),slow) -q $(call spef_of,$(PART_SIGNOFF),slow) -o build/h_sta/flat_slow
+	  -r $(TOP_SIGNOFF)/timing -s $(call spef_of,$(TOP_SIGNOFF),slow) -q $(call spef_of,$(PART_SIGNOFF),slow) -o build/h_sta/flat_slow
 	scripts/flat_timing.sh -t $(FLAT_NETLISTS)/top_6_final.v -p $(FLAT_NETLISTS)/part_6_final.v -c fast \
-	  -s $(call spef_of,$(TOP_SIGNOFF),fast) -q $(call spef_of,$(PART_SIGNOFF),fast) -o build/h_sta/flat_fast
+	  -r $(TOP_SIGNOFF)/timing -s $(call spef_of,$(TOP_SIGNOFF),fast) -q $(call spef_of,$(PART_SIGNOFF),fast) -o build/h_sta/flat_fast
 
 # The premise of the scan inputs' functional false path, MBIST and idle
 # power on both final netlists, idle power with the typical parasitics

@@ -97,6 +97,50 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 } elseif {$::env(FLAT_CLOCKS) ne "ideal"} {
   fail "unknown clock model $::env(FLAT_CLOCKS)"
 }
+set ::chosen {}
+# With FLAT_REFERENCES, each at_mean_arrival call of the SDC is replaced by
+# the reference register that sign-off chose for that clock, read from the
+# constraints that it wrote for this mode and corner (flat_timing.sh).
+if {[info exists ::env(FLAT_REFERENCES)] && $::env(FLAT_REFERENCES) ne ""} {
+  set resolved $::env(FLAT_REFERENCES)
+  if {![file readable $resolved] || [file size $resolved] == 0} {
+    fail "missing input $resolved"
+  }
+  set file [open $resolved]
+  set text [read $file]
+  close $file
+  set references {}
+  foreach {-> clock pin} [regexp -all -inline -- \
+      {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict lappend references $clock $pin
+  }
+  dict for {clock pins} $references {
+    set pins [lsort -unique $pins]
+    if {[llength $pins] != 1} {
+      fail "[llength $pins] reference registers of $clock in [file tail $resolved]: $pins"
+    }
+    dict set references $clock [lindex $pins 0]
+  }
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set calls [regexp -all -inline {\[at_mean_arrival\s+(\S+)\]} $text]
+  if {![llength $calls]} {
+    fail "no at_mean_arrival call in [file tail $sdc]"
+  }
+  foreach {call clock} $calls {
+    if {![dict exists $references $clock]} {
+      fail "no reference register of $clock in $resolved"
+    }
+    set pin [dict get $references $clock]
+    set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+    dict set ::chosen $clock $pin
+  }
+  set sdc $report.sdc
+  set file [open $sdc w]
+  puts -nonewline $file $text
+  close $file
+}
 step "read_sdc [file tail $sdc]" { read_sdc $sdc }
 
 # The SPEF comes after the SDC, since a set_load read after it is not timed
@@ -162,6 +206,9 @@ puts $file [format "%-16s %s" part_netlist $part_netlist]
 puts $file [format "%-16s %s" top_spef $top_spef]
 puts $file [format "%-16s %s" part_spef $part_spef]
 puts $file [format "%-16s %s" sdc $sdc]
+dict for {clock pin} $::chosen {
+  puts $file [format "%-16s %s %s (sign-off's)" reference $clock $pin]
+}
 puts $file [format "%-16s %.3f" setup_wns_ns $setup]
 puts $file [format "%-16s %.3f" hold_wns_ns $hold]
 puts $file [format "%-16s %d" unconstrained $unconstrained]
