@@ -15,11 +15,12 @@ names the test or run that covers it. The status column names the runs in
 which that test last passed on the design, or says why the finding is still
 open. Bench tests count in the sign-off runs. In run E7 the partition's
 sign-off ran the partition bench on the RTL and on the final netlist, and
-in run T22, the release build's top, the complete sign-off and the release
-run, both SIGNOFF PASS, ran the block bench on the RTL (16 of 16) and on
+in run T25, the top of release 1.1, the complete ``--record`` run (which
+failed only on the pending row that its figures replaced) and the release
+run (SIGNOFF PASS) ran the block bench on the RTL (16 of 16) and on
 the synthesized and final netlists (24 of 24), with the MBIST defect test
 that reads the netlists' instance names (T19) and with assertions off until
-the power-on reset is released; the partition's release run E14 ran the
+the power-on reset is released; the partition's release run E17 ran the
 partition bench. The status T14 or T15 names the top's
 earlier runs. The reference model has not changed since commit 585c6a1, and its
 self-check passed again at commit daa54be.
@@ -32,40 +33,40 @@ The findings of both readings are listed below.
 ===  ========  ===============================================================  ==============================================================  ==================================  ========================
 ID   Severity  Failing case                                                     Fix                                                             Covered by                          Status
 ===  ========  ===============================================================  ==============================================================  ==================================  ========================
-R1   serious   A descriptor queued across a tick edge meets an entry that the   Stamps and last ticks of 16 bits, sweep judged against          ``pol_part_tb`` tick_floor,         passed, E14, T22
+R1   serious   A descriptor queued across a tick edge meets an entry that the   Stamps and last ticks of 16 bits, sweep judged against          ``pol_part_tb`` tick_floor,         passed, E17, T25
                sweep aged on the current tick, and passes where it should       ``tick_floor`` and writing last = ``tick_floor``, exactness     ``nith_pol_tb`` backpressure
                drop                                                             bound of 32,768 ticks
-R2   serious   A descriptor in the first frame after a flow-table write reads   Flow index compared with the window from c0, subscriber index   ``pol_part_tb`` flow_write          passed, E14
+R2   serious   A descriptor in the first frame after a flow-table write reads   Flow index compared with the window from c0, subscriber index   ``pol_part_tb`` flow_write          passed, E17
                the old subscriber index                                         from the newest hit at c2, one empty frame after a flow write
-R3   serious   Queues of 4 carry 96 M/s against a full load of 108 M/s          Queues of 16, order queue for every descriptor in flight,       ``nith_pol_tb`` workload and        passed, T22
+R3   serious   Queues of 4 carry 96 M/s against a full load of 108 M/s          Queues of 16, order queue for every descriptor in flight,       ``nith_pol_tb`` workload and        passed, T25
                                                                                 verdict queues with issue credits                               saturation
-R4   serious   BIST enables switch with traffic in flight, and an aborted run   Start on a synchronized edge, drain, pause the sweep, idle      ``nith_pol_tb`` mbist and resets,   passed, T22
+R4   serious   BIST enables switch with traffic in flight, and an aborted run   Start on a synchronized edge, drain, pause the sweep, idle      ``nith_pol_tb`` mbist and resets,   passed, T25
                leaves checkerboard words read as shares                         cycles around each switch, zero sweep on every exit             final-netlist MBIST simulation
-R5   serious   ``cfg_out_ready`` held low fills the response buffers and stops  Requests accepted only with their response space reserved       ``nith_pol_tb`` backpressure        passed, T22
+R5   serious   ``cfg_out_ready`` held low fills the response buffers and stops  Requests accepted only with their response space reserved       ``nith_pol_tb`` backpressure        passed, T25
                every port
-R6   moderate  The reset synchronizer on a scan chain resets every register in  Synchronizer bypassed in test mode, ``trst_n`` not              Scan shift simulation of the final  passed, T22
+R6   moderate  The reset synchronizer on a scan chain resets every register in  Synchronizer bypassed in test mode, ``trst_n`` not              Scan shift simulation of the final  passed, T25
                mid-shift                                                        synchronized, no chain ends on a first synchronizer stage       netlists
-R7   moderate  A zero-length frame on a zero share passes                       A share of 0 drops every frame at that level                    ``nith_pol_tb`` config,             passed, T22
+R7   moderate  A zero-length frame on a zero share passes                       A share of 0 drops every frame at that level                    ``nith_pol_tb`` config,             passed, T25
                                                                                                                                                 model self-check
-R8   moderate  Drops two cycles apart read a counter before the first           Reads compared with both increments in flight, newer sum wins,  ``nith_pol_tb`` counters            passed, T22
+R8   moderate  Drops two cycles apart read a counter before the first           Reads compared with both increments in flight, newer sum wins,  ``nith_pol_tb`` counters            passed, T25
                increment is written and lose a count                            clears through the same path
-R9   serious   Spare cells out of reach over back-to-back macros and behind     Strips of rows between the middle macros and behind flow bank   Spare-cell distance script at each  passed, E14, T22
+R9   serious   Spare cells out of reach over back-to-back macros and behind     Strips of rows between the middle macros and behind flow bank   Spare-cell distance script at each  passed, E17, T25
                the outer macros                                                 0, rows on both sides of each counter memory, halos of at most  level
                                                                                 10 um
 R10  serious   Counter memories block the east partitions' pin clusters         South copies MX and R180, counter memories R270 with pins       Floorplan check script              passed, E7, T13
                                                                                 facing west (changed, see section 2)
-R11  moderate  A sweep in every frame keeps the partition's root clock gate     Sweep in one frame of 16, busy only for that frame              Idle power run against full load    passed, T22
+R11  moderate  A sweep in every frame keeps the partition's root clock gate     Sweep in one frame of 16, busy only for that frame              Idle power run against full load    passed, T25
                open with the PONs dark
-S1   serious   A level that is not charged restarts its decay at every frame,   A level that is not charged keeps rate and last while D < 2^w,  Model self-check, ``pol_part_tb``   passed, E14
+S1   serious   A level that is not charged restarts its decay at every frame,   A level that is not charged keeps rate and last while D < 2^w,  Model self-check, ``pol_part_tb``   passed, E17
                so a flow dropped at flow level every tick keeps its             and writes rate 0 and last = T once D >= 2^w                    uncharged
                subscriber's rate from decaying and starves its other flows
-S2   serious   Window entries never expire, so after an idle wrap of 65,536     Window entries expire once every operation that could have      ``pol_part_tb`` expiry,             passed, E14, T22
+S2   serious   Window entries never expire, so after an idle wrap of 65,536     Window entries expire once every operation that could have      ``pol_part_tb`` expiry,             passed, E17, T25
                ticks, or after the MBIST zero sweep, an old window word         read the table before their write has merged, and the zero      ``nith_pol_tb`` mbist
                overrides what the sweeps wrote                                  sweep clears all of them
-S3   serious   The interconnect test drives the BIST pins, so an open           Interconnect test with BIST enable low through collar           Faulty-SRAM MBIST test              passed, c9b8e2e
+S3   serious   The interconnect test drives the BIST pins, so an open           Interconnect test with BIST enable low through collar           Faulty-SRAM MBIST test              passed, 57f4b40
                functional address pin goes unnoticed                            multiplexers on the functional pins of every port; March C-
                                                                                 stays on the BIST pins
-S4   serious   ``tick_floor`` ignores stamped descriptors waiting ahead of the  ``tick_floor`` also covers the oldest stamp ahead of the        ``nith_pol_tb`` backpressure        passed, T22
+S4   serious   ``tick_floor`` ignores stamped descriptors waiting ahead of the  ``tick_floor`` also covers the oldest stamp ahead of the        ``nith_pol_tb`` backpressure        passed, T25
                queues, so the sweep clears a live rate                          queues when a partition's queue is empty
 ===  ========  ===============================================================  ==============================================================  ==================================  ========================
 
@@ -75,30 +76,35 @@ The statuses that rest on more than a bench are explained below.
   Test-Logic-Reset and checks the verdicts after every exit against zeroed
   tables. It passed on the RTL (T14) and on the final netlist (T15), and the
   MBIST simulation of both final netlists passed 18 of 18 macros in 6,106
-  cycles (T15, and again on T22 with the partition of E14).
+  cycles (T15, again on T22 with the partition of E14, and on T25 with the
+  partition of E17).
 - For R6, the scan shift simulation of both final netlists passed on all 20
   chains with ``test_mode`` high (T15, with the partition of E7; T19 and
-  T20, with the partition of E12; T22, with the partition of E14). Both
+  T20, with the partition of E12; T22, with the partition of E14; T25, with
+  the partition of E17). Both
   stages of the reset synchronizer are scan flops on a chain, so a zero
   shifted through them would have reset the chains had the bypass failed. No
   chain of T15 ends on a synchronizer's first stage.
 - For R9, the spare-cell script finds a group within 120 um of every point
-  at both levels (117.6 um in E12 and E14, 119.8 um in T19, T20 and T22),
+  at both levels (117.6 um in E12 and E14, 117.1 um in E17, 119.8 um in
+  T19, T20 and T22, 117.5 um in T25),
   and no group spans more than 50 um since the spares are held fixed from
   the spare step on (in T15 ten of the top's 122 groups had spanned up to
   119.5 um). The same script failed T19 on its decap share (3.97% against
-  4%), which R9 does not cover, and passes T20 (4.56%) and T22 (4.60%).
+  4%), which R9 does not cover, and passes T20 (4.56%), T22 and T25 (4.60%).
 - For R10, the floorplan check passed on the partition's final layout (E7),
   and the top's floorplan of run T13, on which T14 and T15 were built, passed
   its own checks with the counter memories' pins 513.72 and 514.96 um from the
   nearest partition pin cluster.
-- For R11, idle power on both final netlists is 12.78% of full load against
-  15% (T22, with the partition of E14; T19 and T20: 12.80%), where T15's
+- For R11, idle power on both final netlists is 13.22% of full load against
+  15% (T25, with the partition of E17; T22: 12.78%; T19 and T20: 12.80%),
+  where T15's
   stock trees gave 18.54%. The trees are now built of buffers up to
   ``sg13g2_buf_8`` with ``sg13g2_buf_2`` latency chains, and the gated
   branches close with the PONs dark.
 - For S3, the faulty-SRAM test (``tests/mbist/run.sh``) passed at commit
-  c9b8e2e in the release build's ``make signoff``, on the RTL with the
+  57f4b40 among the own checks on E17 and T25 (and at c9b8e2e in release
+  1.0's), on the RTL with the
   collars as changed in commits bce5193 and 8a5e9c4, every case including
   its negative control.
 

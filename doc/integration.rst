@@ -9,17 +9,14 @@ Nith-POL integration notes
 
 Nith-POL is delivered to the chip as one hard block, ``nith_pol``, built in
 IHP SG13G2 for 120 MHz around four copies of the hardened partition
-``pol_part`` and two counter memories. Its figures are taken from run T22
-of the top and from run E14 of the partition, both built by one release
-build: make in a clean clone with an empty build folder, at commits
-83286ca (E14) and bf3221b (T22's third timing ECO round), on E14's views.
-T22's floorplan and placement came out byte for byte equal to those of run
-T19, and its ECO rounds move no port, tap, macro or spare group: the
-outline, pin and tap positions below were read on T19 and hold for T22.
-The spare groups were read again on T22 and E14.
+``pol_part`` and two counter memories. Its figures are taken from run T25
+of the top and from run E17 of the partition, built by make in one build
+folder at commit 15ce97c, T25 on E17's views. The outline, macro
+placement, pin spans, tap positions and spare groups below were read on
+T25 and E17.
 
-**Both levels are signed off, and release 1.0 is commit b49fdd1.** The
-release build and its runs are summed up in section 10. Every measured
+**Both levels give SIGNOFF PASS, and release 1.1 is commit 3ff64dd.** The
+build and its runs are summed up in section 10. Every measured
 figure below names the run it was taken from. Figures marked as estimates
 rest on the partition's timing models or on the typical corner alone
 (section 8.2).
@@ -31,8 +28,8 @@ rest on the partition's timing models or on the typical corner alone
 -----------
 
 The block is a rectangle with its origin at the south-west corner of the
-die. The outline and the placement of its macros in run T19 are listed
-below.
+die. The outline and the placement of its macros in run T25 (the same as
+in T19) are listed below.
 
 =====================  ===========  ====================  ====================
 Item                   Orientation  Lower left (um)       Upper right (um)
@@ -53,7 +50,7 @@ The block holds wiring, grid or fill on every metal layer up to TopMetal2
 1.2 Pins
 --------
 
-Signal pins lie on all four edges, as listed below for run T19. West and
+Signal pins lie on all four edges, as listed below for run T25. West and
 east pins are 0.72 x 0.20 um on a 0.42 um pitch, and north and south pins
 0.20 x 0.72 um on a 0.48 um pitch. Spans and positions are given at the pin
 centres, as in the pin-order file.
@@ -63,7 +60,7 @@ Edge   Ports                                               Pins  Layer          
 =====  ==================================================  ====  ==================  ==========================================
 West   ``desc_*``, ``cfg_in_*``, ``cfg_out_*``             112   Metal3 (94),        y 984.90 to 1023.96
                                                                  Metal5 (18)
-East   ``verd_*``                                          34    Metal3              y 993.72 to 1015.14
+East   ``verd_*``                                          34    Metal3              y 993.30 to 1015.14
 North  ``clk``, ``rst_n``, scan ports of chains 0 to 7     18    Metal2              x 1469.76 to 1473.12, 2256.48 to 2347.68
 South  ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,     31    Metal2              x 1469.28 to 1481.76, 1557.12 to 1560.48,
        ``scan_en``, ``test_mode``, scan ports of chains                              2343.84 to 2347.20
@@ -87,7 +84,8 @@ hand-off gives the position of each pin.
 VDD and VSS each enter at six TopMetal2 taps, three on the north edge and
 three on the south edge of the spine. Each tap is a 10 x 10 um square on the
 rail's outermost TopMetal2 strap, and the sign-off run feeds the rails at
-the same points. The tap centres in run T19 are listed below.
+the same points. The tap centres in run T25 (the same as in T19) are
+listed below.
 
 =====  ======  ============================  ========
 Rail   Edge    Centres, x (um)               y (um)
@@ -101,7 +99,7 @@ VSS    north   1609.28, 1909.28, 2209.28     1966.72
 TopMetal2 is the kit's top layer, so the chip's supply reaches the taps on
 TopMetal2 from the north and south die edges. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for over 50 um (TM2.bR).
-The block's own TopMetal2 has no such pair (T22), and the chip's straps at
+The block's own TopMetal2 has no such pair (T25), and the chip's straps at
 the taps must meet the same rule.
 
 2.2 Current and drop
@@ -115,33 +113,33 @@ nominal supply at its taps, and the drop in the chip's grid up to the taps
 needs a budget of the chip's own.
 
 The figures below are estimates. Power is computed at the typical corner
-(1.20 V, 25 C) only, and each partition copy enters T22's figure with the
-power of its own run (17.24 mW, E14) rather than with the block's workload.
+(1.20 V, 25 C) only, and each partition copy enters T25's figure with the
+power of its own run (17.36 mW, E17) rather than with the block's workload.
 The standard-cell row comes instead from the idle and full-load runs of both
 final netlists with typical parasitics.
 
 ==============================================  ================================  =======
 Item                                            Figure                            Run
 ==============================================  ================================  =======
-Power at sign-off's workload, taken as full     89.85 mW, of which 72.30 mW in    T22
+Power at sign-off's workload, taken as full     90.62 mW, of which 72.78 mW in    T25
 load                                            the macros
-Supply current per rail, at 1.20 V              74.9 mA                           T22
-Current through one tap                         11.24 to 13.66 mA                 T22
-Standard-cell power, idle and full load         7.54 and 59.01 mW                 T22
-Static drop of the top, full load               0.331% (3.97 mV)                  T22
-Static drop of the top, 1.25 x full load        0.414%, limit 1.25%               T22
-Static drop of the partition, full load         0.076% (0.92 mV)                  E14
-Static drop of the partition, 1.25 x full load  0.095%, limit 0.75%               E14
-Worst strap current at 1.25 x full load         0.13 of the DC limit (top),       T22, E14
-                                                0.10 (partition)
+Supply current per rail, at 1.20 V              75.5 mA                           T25
+Current through one tap                         11.35 to 13.76 mA                 T25
+Standard-cell power, idle and full load         7.89 and 59.69 mW                 T25
+Static drop of the top, full load               0.343% (4.12 mV)                  T25
+Static drop of the top, 1.25 x full load        0.428%, limit 1.25%               T25
+Static drop of the partition, full load         0.065% (0.78 mV)                  E17
+Static drop of the partition, 1.25 x full load  0.081%, limit 0.75%               E17
+Worst strap current at 1.25 x full load         0.20 of the DC limit (top),       T25, E17
+                                                0.11 (partition)
 ==============================================  ================================  =======
 
 The current through each tap is read from the sign-off's drop solution of
-T22 by ``scripts/tap_currents.py``, which sums the current that leaves each
+T25 by ``scripts/tap_currents.py``, which sums the current that leaves each
 10 um tap along TopMetal2 and through its vias. The six taps of each rail
-carry 74.88 mA (VDD) and 74.87 mA (VSS) together, the outer taps on the
-south and north edges 12.34 to 13.66 mA and the middle ones 11.24 to
-11.65 mA.
+carry 75.51 mA (VDD) and 75.52 mA (VSS) together, the outer taps on the
+south and north edges 12.46 to 13.76 mA and the middle ones 11.35 to
+11.74 mA.
 
 3. Clocks
 =========
@@ -166,18 +164,18 @@ Clock (ns)                              Slow         Typical      Fast         R
                                         1.08 V,      1.20 V,      1.32 V,
                                         125 C        25 C         -40 C
 ======================================  ===========  ===========  ===========  ======
-``clk``, block                          3.857        2.415        1.605        T22
-``tck``, block                          1.914        1.187        0.786        T22
-``clk``, partition from its own pin     2.382        1.475        0.959        E14
+``clk``, block                          3.790        2.376        1.581        T25
+``tck``, block                          1.902        1.178        0.780        T25
+``clk``, partition from its own pin     2.651        1.629        1.050        E17
 ======================================  ===========  ===========  ===========  ======
 
 The chip's registers on the block's ports should see their clock edge when
-the block's registers do, 3.857 ns after the edge at the ``clk`` pin at the
+the block's registers do, 3.790 ns after the edge at the ``clk`` pin at the
 slow corner. Any difference comes off the setup budget on one side of the
-port and the hold margin on the other. The clock skew over the block is
-1.300 ns, the port registers stand within 0.461 ns of the mean arrival in
-``func`` at the slow corner, and the clock-pin slew is 105.5 ps at the
-typical corner (all T22). The load
+port and the hold margin on the other. The port registers stand within
+0.424 ns of the mean arrival in ``func`` at the slow corner, and the
+clock-pin slew is 101.1 ps at the typical corner (both T25). The clock skew
+over the block was not read on T25 (T22: 1.300 ns). The load
 that the ``clk`` and ``tck`` pins put on the chip's tree is not measured.
 
 4. Resets
@@ -291,7 +289,7 @@ datasheet, section 8.3). A run is made as follows.
 
 A run with a drain, from the release of a held ``verd_ready`` to the end of
 the zero sweep, took 6,105 ``clk`` cycles in the block bench on the RTL
-(T14) and 6,106 on both final netlists (T22 with E14), against the limit of 50,000.
+(T25's sign-off) and 6,106 on both final netlists (T25 with E17), against the limit of 50,000.
 At 120 MHz that is 50.9 us, plus the TAP accesses at the tester's ``tck``.
 A test reset or Test-Logic-Reset aborts a run, and done then stays 0.
 
@@ -346,7 +344,7 @@ Macro m     Instance                              Cell
 reset synchronizer, and ``scan_en`` high shifts the chains. Chains 0 to 18
 shift on ``clk`` at 40 ns and chain 19 on ``tck``, with ``rst_n`` and
 ``trst_n`` held high. The chain lengths traced through the final databases
-(T22, with the partitions of E14) are listed below.
+(T25, with the partitions of E17) are listed below.
 
 =================================  ===============================  ==========================  ======
 Chains                             Registers                        Shift cycles                Clock
@@ -358,8 +356,8 @@ Chains                             Registers                        Shift cycles
 =================================  ===============================  ==========================  ======
 
 The chains hold 17,913 flops, 7,765 in the top and 2,537 in each partition
-(T22, E14). The shift simulation of both final netlists passed on all 20
-chains with 320 pattern bits each (T22 with E14). Loading the longest chain takes
+(T25, E17). The shift simulation of both final netlists passed on all 20
+chains with 320 pattern bits each (T25 with E17). Loading the longest chain takes
 2,478 shift cycles, 99.1 us at 25 MHz. No test patterns beyond the shift
 test have been made.
 
@@ -381,29 +379,30 @@ sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1                          dont_touch
 sg13g2_tielo                                                 3       Drives the inputs above
 ===========================================================  ======  ========================
 
-The block holds 402 groups, 122 in the top (T22) and 70 in each partition
-copy (E14). Their centres are listed below by region, the partition's in its
+The block holds 402 groups, 122 in the top (T25) and 70 in each partition
+copy (E17). Their centres are listed below by region, the partition's in its
 own coordinates as drawn (R0).
 
 ==============================================  ======  ===========================================
 Region                                          Groups  Centres (um)
 ==============================================  ======  ===========================================
-Spine, between the counter memories             74      x 1540 to 2290, y 272 to 1735
+Spine, between the counter memories             74      x 1538 to 2281, y 270 to 1735
 North end, over and beside counter memory 0     11      x 1544 to 2274, y 1778 to 1979
 South end, over and beside counter memory 1     13      x 1544 to 2274, y 28 to 221
 West channel                                    12      x 20 to 1418, y 996 to 1011
 East channel                                    12      x 2388 to 3768, y 996 to 1011
-Partition, over and beside the macros           35      x 20 to 667, y 91 to 954
-Partition, logic                                35      x 800 to 1381, y 66 to 894
+Partition, over and beside the macros           35      x 20 to 658, y 93 to 954
+Partition, logic                                35      x 794 to 1398, y 62 to 892
 ==============================================  ======  ===========================================
 
 Every point of the core lies within 120 um of a group's outline, at worst
-119.8 um in the top outside the partition copies (T22) and 117.6 um in the
-partition (E14). Spares take 2.23% of the top's cell area (T22) and 2.67% of
-the partition's (E14). No group spans more than 50 um, the widest being
-37.9 um in the top (T22) and 34.6 um in the partition (E14), and each group
-holds its 11 cells. The exact position of every spare cell is held in the
-final databases of T22 and E14.
+117.5 um in the top outside the partition copies (T25) and 117.1 um in the
+partition (E17). Spares take 2.23% of the top's cell area (T25) and 2.64% of
+the partition's (E17). No group spans more than 50 um, the widest being
+34.6 um in the top (T25) and 39.8 um in the partition (E17), and each group
+holds its 11 cells. The centres above are those of each group's outline.
+The exact position of every spare cell is held in the final databases of
+T25 and E17.
 
 8. Hand-off views
 =================
@@ -411,8 +410,8 @@ final databases of T22 and E14.
 8.1 Views
 ---------
 
-``make handoff`` builds the views below from the final layouts of T22 and
-E14, and its completeness check passes at both levels (14 files each,
+``make handoff`` builds the views below from the final layouts of T25 and
+E17, and its completeness check passes at both levels (14 files each,
 293 and 197 pins, no miss).
 
 ==================  =================================================================
@@ -440,69 +439,70 @@ The set leaves out the following:
 
 The figures below rest on an abstract or on one corner, and are estimates.
 
-- The top's slack (T22: setup +0.040 ns, hold +0.033 ns) is timed through
-  the partition's timing models, which were written from E14's extraction
-  scaled per corner as sign-off scales it, and any timing view written from
-  the top rests on the same models. The models leave out the partition's
-  derates (run H2): each input's setup and hold arc is short by 5% of the
-  partition's internal path and clock, at the slow corner up to 0.291 ns of
-  setup (``rst_n``: 1.742 ns against 2.033 ns) and 0.198 ns of hold, at the
-  fast corner up to 0.107 ns and 0.084 ns. The hand-off Liberty of both
-  levels is written by the same command (``scripts/handoff/liberty.tcl``),
-  so its input arcs leave out the derates in the same way; the block's own
-  input gaps were not measured. Flat timing of both final netlists gives
-  setup +0.040 ns at the slow corner, recovery into the copies +0.37 ns,
-  and hold +0.033 ns at the fast corner (T22 with E14).
+- The top's slack (T25: setup +0.0048 ns, hold +0.030 ns) is timed through
+  the partition's timing models, which were written from E17's extraction
+  scaled per corner as sign-off scales it, one corner a session, with the
+  share of the partition's derates folded into each input check
+  (``scripts/view_derates.tcl``); any timing view written from the top
+  rests on the same models. The top's own hand-off Liberty keeps its input
+  checks derate-free: its inputs are bounded by exceptions and a second
+  clock, where the fold's measure does not hold. Flat timing of both final
+  netlists, with sign-off's port reference registers, gives setup +0.005
+  ns at the slow corner and hold +0.030 ns at the fast corner (T25 with
+  E17).
 - Power, supply current and static drop (section 2.2) are computed at the
   typical corner only, with each partition copy at its own run's power.
-- Idle power (12.78% of full load, T22 with E14) uses the typical parasitics.
-- The partition's DRC (E14) takes the kit's SRAM cells as black boxes and
+- Idle power (13.22% of full load, T25 with E17) uses the typical parasitics.
+- The partition's DRC (E17) takes the kit's SRAM cells as black boxes and
   holds no result inside them.
 
 9. Open items
 =============
 
-Both levels are signed off, and release 1.0 is made (section 10). The
+Both levels give SIGNOFF PASS, and release 1.1 is made (section 10). The
 items below are open, each with its figure.
 
 ======================  ===============================================================  ======
 Item                    State                                                            Run
 ======================  ===============================================================  ======
-Stricter antenna deck   6 cells. Four partition hold delay cells on input ports, 47 to   T22
-                        65 um inside a copy's spine edge, read cumulative ratios over
-                        the 220 that the sign-off notes let stand: ``u_part0``'s on
-                        ``bist_cmd[17]`` at 682.6 and on ``bist_cmd[9]`` at 235.3,
-                        ``u_part3``'s on ``op_data[48]`` at 281.1 and ``u_part2``'s on
-                        ``bist_cmd[15]`` at 267.0. Mending them needs a rebuild of
-                        both levels (a diode inside the partition at each input pin);
-                        the other two read 201.1. Sign-off's own antenna check passes
-Partition views         The views leave out the partition's derates: input setup arcs    H2
-                        short by up to 0.291 ns (``rst_n``) and hold arcs by up to
-                        0.198 ns at the slow corner; the top's second ECO round bounds
-                        its reset tree for ``rst_n``, and flat timing passes
+Stricter antenna deck   One cell: ``u_part0``'s hold delay cell on the input port        T25
+                        ``bist_cmd[20]``, 10 um inside the spine edge, reads a
+                        cumulative ratio of 470.6 against the 220 that the sign-off
+                        notes let stand. The partition's port diode and the top's pin
+                        diode join that net through Metal5 only. Mending it needs a
+                        rebuild of both levels. Sign-off's own antenna check passes
+Thin margins            Setup is met by 4.8 ps at the top, and the partition's clock     T25, E17
+                        port skew is 0.496 ns against 0.5 ns
+Clean-checkout build    No ``make signoff`` from a clean checkout has run on this RTL    E17, T25
+                        (section 10)
 ======================  ===============================================================  ======
 
-T22's complete sign-off passes every check, among them DRC, LVS, levels,
+T25's complete sign-off passes every check, among them DRC, LVS, levels,
 antenna, electrical, clocks, crossings, the gate-level simulation, routing,
-static drop and power, in make's run and in the release run. Its own
-checks pass on both final netlists for flat timing, MBIST (6,106 cycles,
-18 of 18 macros) and scan shift (all 20 chains), and on the top for idle
-power (12.78% of full load against 15%), decap (4.60%), spare cells, static
-drop and strap current, and TopMetal2 spacing. The partition's sign-off
-(E14) passes every check, with setup +0.087 ns and hold +0.082 ns, and the
-top's LVS takes the partition's inside from it. The IDCODE manufacturer
-field is still 0 (section 6.1).
+static drop and power, in the release run. Its own checks pass on both
+final netlists for flat timing, MBIST (6,106 cycles, 18 of 18 macros) and
+scan shift (all 20 chains), and on the top for idle power (13.22% of full
+load against 15%), decap (4.60%), spare cells, static drop and strap
+current, and TopMetal2 spacing. The partition's sign-off (E17) passes every
+check, with setup +0.030 ns and hold +0.040 ns, and the top's LVS takes
+the partition's inside from it. The IDCODE manufacturer field is still 0
+(section 6.1).
 
 10. Release
 ===========
 
-Release 1.0 is commit b49fdd1. Its views come from the release build:
-``make -k signoff`` in a clean clone with an empty build folder, then
-``signoff run --release`` on each level. Both levels give SIGNOFF PASS in
-make's sign-off runs and in their release runs (partition E14: 30 checks;
-top T22: 31 checks), and every own check of ``make signoff`` passes. The
-release build was not one make from one commit: the clone moved from
-fcdfcc0 to 83286ca for the partition's third ECO round and to bf3221b for
-the top's, and each time make found every earlier stage up to date by
-content. Commits after bf3221b changed records, pictures and the recorded
-sign-off figures only.
+Release 1.1 is commit 3ff64dd. Its views come from the build of E17 and
+T25: make in one build folder at commit 15ce97c, then ``signoff run
+--release`` on each level. Both levels give SIGNOFF PASS in their release
+runs (partition E17: 30 checks; top T25: 31 checks, after a ``--record``
+run), and every own check of ``make signoff`` passes. The build was not one
+make from a clean checkout: the build folder of the previous build (E16
+and T24) was carried on, and make resumed from the changed stage by
+content, also in a clone laid anew over the same folder. Commits after
+15ce97c up to 3ff64dd changed records, the recorded sign-off figures and
+the flat-timing check only, and commits after 3ff64dd change records,
+pictures and the recorded sign-off figures only.
+
+Release 1.0 (commit b49fdd1, partition E14 and top T22) came before the
+partition's zero-sweep mend and before ``tms`` and ``tdi`` were timed from
+the falling edge of ``tck``.

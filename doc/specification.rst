@@ -143,23 +143,23 @@ tree (run K0). On the routed partition of run E8, sign-off put the mean at
 latest register 0.516 ns after the mean at the slow corner, over the limit.
 The partition's ECO now cuts latency-chain stages above registers clocked
 more than 0.40 ns after the mean, on the extraction: on the signed-off
-partition of run E14 (the release build) sign-off put the mean at 2.382,
-1.475 and 0.959 ns at the slow, typical and fast corners, with every
-register on a port path within 0.385 ns of it (limit 0.5 ns) and a
-clock-pin slew of at most 81 ps at the typical corner (limit 150 ps).
+partition of run E17 (release 1.1) sign-off put the mean at 2.651, 1.629
+and 1.050 ns at the slow, typical and fast corners, with every register on
+a port path within 0.496 ns of it (limit 0.5 ns) and a clock-pin slew of at
+most 98 ps at the typical corner (limit 150 ps).
 
-At the top, sign-off of run T22 (the release build) put the mean register
-arrival at 3.857, 2.415 and 1.605 ns at the slow, typical and fast corners,
+At the top, sign-off of run T25 (release 1.1) put the mean register
+arrival at 3.790, 2.376 and 1.581 ns at the slow, typical and fast corners,
 counted from the block's ``clk`` pin. In ``func`` the port registers stand
-within 0.461 ns of the mean at the slow corner (limit 0.5 ns), and the
-clock-pin slew is at most 106 ps at the typical corner. The slot registers
+within 0.424 ns of the mean at the slow corner (limit 0.5 ns), and the
+clock-pin slew is at most 102 ps at the typical corner. The slot registers
 below the merge's clock gate are the earliest: a verdict queue's slot is
 clocked 0.880 ns before the mean at the slow corner, which the scan mode's
 1.2 ns allows, and the order queue's slots 0.96 ns before the west edge's
-registers that feed them (read on T19, and not read again on T22; the ECO
+registers that feed them (read on T19, and not read again on T25; the ECO
 rounds after the first leave the clocks as built). The ECO rounds met those
-paths by resizing and buffering (T19: -0.237 ns); on T22 the block's worst
-setup path, +0.040 ns, lies elsewhere (a counter memory's read).
+paths by resizing and buffering (T19: -0.237 ns); on T25 the block's worst
+setup path, +0.0048 ns, lies elsewhere (a counter memory's read).
 
 3. Partition pipeline
 =====================
@@ -490,13 +490,13 @@ current density is held to the technology LEF's DC limit at 1.25 times full
 load. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
 side for over 50 um (TM2.bR).
 
-As built, the drops leave most of their shares unused. The top of run T22
-drops 0.414% at 1.25 times full load against its 1.25%, with its most loaded
-segment (Metal1) at 0.13 of the DC limit, and the partition of run E14 drops
-0.095% against its 0.75%, at 0.10 of the limit. Each of the six taps of a
-rail carries 11.24 to 13.66 mA of its 74.9 mA at full load (T22). Idle
-standard-cell power of both final netlists is 12.78% of full load (limit 15%,
-T22 with E14), with the clock trees built as section 2.4 describes.
+As built, the drops leave most of their shares unused. The top of run T25
+drops 0.428% at 1.25 times full load against its 1.25%, with its most loaded
+segment (Metal1) at 0.20 of the DC limit, and the partition of run E17 drops
+0.081% against its 0.75%, at 0.11 of the limit. Each of the six taps of a
+rail carries 11.35 to 13.76 mA of its 75.5 mA at full load (T25). Idle
+standard-cell power of both final netlists is 13.22% of full load (limit 15%,
+T25 with E17), with the clock trees built as section 2.4 describes.
 
 9. Budgets
 ==========
@@ -579,8 +579,8 @@ The IR drop shares are derived in section 8. MBIST runs in lockstep over the
 largest macro. March C- takes 10 operations a word, 5,120 operations for 512
 words, and the interconnect test takes 2 x (2 + 64 + 10) accesses a port. The
 run, with drain and zero sweep, took 6,105 cycles in the block bench (run
-``mbist``, sign-off of run T14, again in T22's) and 6,106 on the final
-netlists (runs T15 and T22 with E14), against the limit of 50,000.
+``mbist``, sign-off of run T14, again in T25's) and 6,106 on the final
+netlists (runs T15, T22 with E14, and T25 with E17), against the limit of 50,000.
 
 9.7 Partition port budgets
 --------------------------

@@ -91,4 +91,5 @@ T24   nith_pol   sign-off, macros FAIL       0.022 eco2  -          -          -
 E17   pol_part   stage after last round      -0.008      -0.008     0.039      0       clean     -     26,985 final           ``e17_t25_core_box_build``
 E17   pol_part   box from first ECO, PASS    0.030       -          0.040      0       clean     -     26,981 final           ``e17_t25_core_box_build``
 T25   nith_pol   sign-off, record FAIL       0.0048      -          0.030      0       clean     -     -                      ``e17_t25_core_box_build``
+T25   nith_pol   --release, SIGNOFF PASS     0.0048      -          0.030      0       clean     -     41,439 final           ``t25_record_release``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================
