@@ -155,7 +155,7 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sha256
 
 # The GDS is streamed from the folder of 6_final.def, where the .lyt finds
 # its LEF files. From anywhere else the vias would be lost.
-$(STAMPS)/part_final.sha256: $(PART)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
+$(STAMPS)/part_final.sha256: $(PART)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl flow/common/fill_edge.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl
 $(PART)/6_final.gds: $(STAMPS)/part_final.sha256
 	$(call orfs,pol_part) do-final do-gds
@@ -258,7 +258,7 @@ define part_final_gds
 	mv $(@D)/6_final_activ.gds $@
 endef
 
-$(STAMPS)/part_eco_final.sha256: $(PART_ECO1)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
+$(STAMPS)/part_eco_final.sha256: $(PART_ECO1)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl flow/common/fill_edge.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
 $(PART_ECO1)/6_final.gds: $(STAMPS)/part_eco_final.sha256
 	$(call part_final_gds,eco,$(PART_ECO1_REPORTS))
@@ -288,7 +288,7 @@ $(STAMPS)/part_keep.sha256: $(PART_ECO2)/5_route.odb $(PART_ECO1)/5_route.odb $(
 $(PART_ECO2W)/5_route.odb: $(STAMPS)/part_keep.sha256
 	$(call keep_round,$(PART_ECO2),eco2w,$(PART_ECO1))
 
-$(STAMPS)/part_eco2_final.sha256: $(PART_ECO2W)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
+$(STAMPS)/part_eco2_final.sha256: $(PART_ECO2W)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl flow/common/fill_edge.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
 $(PART_ECO2W)/6_final.gds: $(STAMPS)/part_eco2_final.sha256
 	$(call part_final_gds,eco2w,$(PART_ECO2W_REPORTS))
@@ -334,7 +334,7 @@ $(PART_ECO)/5_route.odb: $(STAMPS)/part_core.sha256
 	$(call orfs,pol_part) FLOW_VARIANT=eco3c run RUN_SCRIPT=flow/pol_part/eco_core_wires.tcl \
 	  RUN_LOG_NAME_STEM=5_8_core_finish ECO_CORE_STEP=finish
 
-$(STAMPS)/part_eco3_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl \
+$(STAMPS)/part_eco3_final.sha256: $(PART_ECO)/5_route.odb $(STAMPS)/part_final.settings flow/common/fill.tcl flow/common/fill_edge.tcl \
 	flow/pol_part/final_report.tcl flow/pol_part/report.tcl flow/common/activ_fill.py
 $(PART_ECO)/6_final.gds: $(STAMPS)/part_eco3_final.sha256
 	$(call part_final_gds,eco3c,$(PART_ECO_REPORTS))

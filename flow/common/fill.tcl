@@ -38,11 +38,15 @@ json.dump(rules, open(sys.argv[3], "w"), indent=2)
 } $::env(FILL_CONFIG) $rules $margin_rules $::env(FILL_OMIT_LAYERS) $::env(FILL_MARGIN_OMIT_LAYERS)
 set ::env(FILL_CONFIG) $rules
 
-# The flow fills the core only. The margin between the core and the
-# outline, 10 to 11 um wide, is 3.4% of the partition and held no metal fill,
-# which left Metal2 under 35% with the rules above. It is filled here with
-# the margin's rules in four strips that keep 2 um from the outline, where
-# wires meet the pins, and 1 um from the core and from each other.
+# The flow fills the core only. With FILL_MARGIN = 1 the margin between
+# the core and the outline is filled here with the margin's rules, in four
+# strips that keep 2 um from the outline, where wires meet the pins, and 1
+# um from the core and from each other. A hardened block leaves its margin
+# empty, since the top routes there and fills it (flow/common/fill_clear.tcl).
+if {!$::env(FILL_MARGIN)} {
+  utl::info FLW 450 "No margin fill"
+  return
+}
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]

@@ -1,57 +1,104 @@
 # ============================================================================
 # fill_clear.tcl
-# Metal fill taken off the hardened blocks' outlines
+# Metal fill taken off the hardened blocks' abstracts
 # ============================================================================
 
-# density_fill fills wherever a block's abstract has no obstruction, which at
-# the top put 12,831 to 15,022 fill shapes a layer on Metal1 to Metal5 inside
-# the partition copies, where the partition has its own fill. Merged with
-# the partition's shapes at the outlines, they broke MnFil.a2 and MnFil.c
-# (7,654 markers on run T14's GDS, all at the partitions' edges). Every fill
-# shape on FILL_CLEAR_LAYERS that reaches within FILL_CLEAR_HALO_UM of an
-# instance of FILL_CLEAR_MASTERS is removed.
+# density_fill fills wherever a block's abstract has no obstruction. Its
+# shapes next to the obstructions then stand too close to the block's own
+# fill inside them (run T14: 7,654 MnFil.a2 and MnFil.c markers at the
+# copies' edges). Every fill shape that reaches within a layer's halo of an
+# instance's abstract box is removed, the box being the union of the
+# master's obstructions and pins. FILL_CLEAR_HALO_UM gives the layers and
+# their halos in um. The die margin outside the box is left to the top,
+# which routes there, so its fill stays.
 set block [ord::get_db_block]
-set halo  [expr {round($::env(FILL_CLEAR_HALO_UM) * [$block getDefUnits])}]
+set dbu   [$block getDefUnits]
+set halos [dict create {*}$::env(FILL_CLEAR_HALO_UM)]
 
+proc abstract_box {master} {
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    utl::error FLW 465 "[$master getName] has no obstruction and no pin"
+  }
+  set x0 {}
+  foreach box $boxes {
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# The copies stand upright, mirrored or not, so the master's box is mirrored
+# within the instance's outline
 set boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CLEAR_MASTERS)} {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set master [$inst getMaster]
+  if {[$master getName] ni $::env(FILL_CLEAR_MASTERS)} {
+    continue
   }
+  lassign [abstract_box $master] x0 y0 x1 y1
+  set outline [$inst getBBox]
+  set left   [$outline xMin]
+  set bottom [$outline yMin]
+  set right  [$outline xMax]
+  set top    [$outline yMax]
+  switch [$inst getOrient] {
+    R0      { set box [list [expr {$left + $x0}] [expr {$bottom + $y0}] [expr {$left + $x1}] [expr {$bottom + $y1}]] }
+    MY      { set box [list [expr {$right - $x1}] [expr {$bottom + $y0}] [expr {$right - $x0}] [expr {$bottom + $y1}]] }
+    MX      { set box [list [expr {$left + $x0}] [expr {$top - $y1}] [expr {$left + $x1}] [expr {$top - $y0}]] }
+    R180    { set box [list [expr {$right - $x1}] [expr {$top - $y1}] [expr {$right - $x0}] [expr {$top - $y0}]] }
+    default { utl::error FLW 466 "[$inst getName] stands in [$inst getOrient]" }
+  }
+  lappend boxes $box
+  utl::info FLW 467 [format "%s: abstract box %.2f %.2f %.2f %.2f um" [$inst getName] \
+    {*}[lmap value $box {expr {double($value) / $dbu}}]]
 }
 if {[llength $boxes] == 0} {
   utl::error FLW 461 "No instance of $::env(FILL_CLEAR_MASTERS) to clear fill from"
 }
 
-set removed 0
+set removed [dict create]
 set kept 0
 foreach fill [$block getFills] {
-  if {[[$fill getTechLayer] getName] ni $::env(FILL_CLEAR_LAYERS)} {
+  set layer [[$fill getTechLayer] getName]
+  if {![dict exists $halos $layer]} {
+    incr kept
     continue
   }
+  set halo [expr {round([dict get $halos $layer] * $dbu)}]
   set rect [$fill getRect]
   set hit 0
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+    if {[$rect xMax] > $x0 - $halo && [$rect xMin] < $x1 + $halo &&
+        [$rect yMax] > $y0 - $halo && [$rect yMin] < $y1 + $halo} {
       set hit 1
       break
     }
   }
   if {$hit} {
     odb::dbFill_destroy $fill
-    incr removed
+    dict incr removed $layer
   } else {
     incr kept
   }
 }
-utl::info FLW 462 "Removed $removed fill shapes over [llength $boxes] blocks, kept $kept on $::env(FILL_CLEAR_LAYERS)"
+set counts [lmap layer [dict keys $halos] {
+  format "%s %d" $layer [expr {[dict exists $removed $layer] ? [dict get $removed $layer] : 0}]
+}]
+utl::info FLW 462 "Fill shapes removed at [llength $boxes] blocks: [join $counts {, }]; $kept kept"
 
 # The flow sources this hook after it has written the stage's database, so
 # the removal is written here. Without it the removed shapes stayed in the
-# GDS: run T18's held 71,077 top fill shapes within 1 um of the copies,
-# the number FLW-0462 had removed, and its DRC found 8,820 MnFil.a2 and
-# MnFil.c markers at the copies' edges.
+# GDS (run T18: 8,820 MnFil.a2 and MnFil.c markers at the copies' edges).
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -253,13 +253,16 @@ export PRE_DENSITY_FILL_TCL  = $(COMMON_DIR)/fill.tcl
 # Every layer is filled here, TopMetal2 over the partitions too
 export FILL_OMIT_LAYERS        =
 export FILL_MARGIN_OMIT_LAYERS =
+export FILL_MARGIN             = 1
 
-# The partitions hold their own fill up to Metal5, so the top's is taken
-# off them and 1 um around them (flow/common/fill_clear.tcl)
+# The partitions hold their own fill up to TopMetal1 inside their abstracts'
+# boxes, 1 um off the core's edge and 3.5 um on TopMetal1. The top's fill is
+# taken off each box and a halo around it, 3 um on TopMetal1 for the 3 um of
+# TM1Fil.b; in the die margin around the box the top's fill stays, since the
+# top routes there (flow/common/fill_clear.tcl).
 export POST_DENSITY_FILL_TCL   = $(COMMON_DIR)/fill_clear.tcl
 export FILL_CLEAR_MASTERS      = pol_part
-export FILL_CLEAR_LAYERS       = Metal1 Metal2 Metal3 Metal4 Metal5
-export FILL_CLEAR_HALO_UM      = 1.0
+export FILL_CLEAR_HALO_UM      = Metal1 1.0 Metal2 1.0 Metal3 1.0 Metal4 1.0 Metal5 1.0 TopMetal1 3.0
 export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
 
 # ----------------------------------------------------------------------------

@@ -159,6 +159,15 @@ export PRE_DENSITY_FILL_TCL  = $(COMMON_DIR)/fill.tcl
 # TopMetal2 fill belongs to the top, whose straps cross the partition
 export FILL_OMIT_LAYERS        = TopMetal2
 export FILL_MARGIN_OMIT_LAYERS = TopMetal1
+
+# The die margin outside the core is the top's: its wires run there, up to
+# the abstract's obstructions, and its fill fills it. The partition's own
+# margin fill stood within 0.42 um of those wires (MnFil.c on T25's GDS),
+# so the margin stays empty, and the core's fill keeps off its edge
+# (flow/common/fill_edge.tcl).
+export FILL_MARGIN           = 0
+export POST_DENSITY_FILL_TCL = $(COMMON_DIR)/fill_edge.tcl
+export FILL_EDGE_UM          = Metal1 1.0 Metal2 1.0 Metal3 1.0 Metal4 1.0 Metal5 1.0 TopMetal1 3.5
 export POST_FINAL_REPORT_TCL = $(PART_DIR)/final_report.tcl
 
 # ----------------------------------------------------------------------------
