@@ -553,6 +553,9 @@ eco_legalize
 check_placement
 
 if {[info procs eco_port_diode_reach] ne ""} {
+  if {[eco_port_diode_close $block]} {
+    check_placement
+  }
   eco_port_diode_reach $block
 }
 

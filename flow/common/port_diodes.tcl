@@ -75,40 +75,118 @@ proc eco_port_diodes {block patterns skip} {
   return $added
 }
 
-# How far the legalization took each port diode from the nearest gate on
-# its net, between the cells' outlines
-proc eco_port_diode_reach {block} {
-  set dbu [$block getDefUnits]
-  set worst 0.0
-  set worst_name ""
-  set count 0
+# How far a port diode stands from the nearest gate on its net, between
+# the cells' outlines, in database units, with that gate's instance
+proc eco_port_diode_gate {inst} {
+  set box [$inst getBBox]
+  set nearest ""
+  set gate_inst ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$other getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    set reach [eco_outline_gap $box [$other getBBox]]
+    if {$nearest eq "" || $reach < $nearest} {
+      set nearest $reach
+      set gate_inst $other
+    }
+  }
+  return [list $nearest $gate_inst]
+}
+
+proc eco_outline_gap {box other} {
+  set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
+  set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+  return [expr {$dx + $dy}]
+}
+
+# A diode that the legalization left more than ECO_PORT_DIODE_REACH_UM from
+# its gate takes the place of the nearest decap cell within
+# ECO_PORT_DIODE_SWAP_UM of the gate, if that is nearer. The rows beside the
+# ports are full: on E17 a diode stood 72.5 um from its gate, and the router
+# joined it through Metal5 alone, above the layers that the stricter
+# antenna deck judges, so the gate's Metal4 stood at a ratio of 470.6.
+proc eco_port_diode_close {block} {
+  set dbu   [$block getDefUnits]
+  set limit [expr {round($::env(ECO_PORT_DIODE_REACH_UM) * $dbu)}]
+  set swap  [expr {round($::env(ECO_PORT_DIODE_SWAP_UM) * $dbu)}]
+  set diode_width [[[ord::get_db] findMaster sg13g2_antennanp] getWidth]
+
+  set decaps {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_decap_* [$master getName]] && [$master getWidth] >= $diode_width} {
+      lappend decaps $inst
+    }
+  }
+
+  set moved 0
   foreach inst [$block getInsts] {
     if {![string match eco_port_diode_* [$inst getName]]} {
       continue
     }
-    set box [$inst getBBox]
-    set nearest ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      set other [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$other getMaster] getType] eq "CORE_ANTENNACELL"} {
-        continue
-      }
-      set gate [$other getBBox]
-      set dx [expr {max(0, max([$gate xMin] - [$box xMax], [$box xMin] - [$gate xMax]))}]
-      set dy [expr {max(0, max([$gate yMin] - [$box yMax], [$box yMin] - [$gate yMax]))}]
-      set reach [expr {double($dx + $dy) / $dbu}]
-      if {$nearest eq "" || $reach < $nearest} {
-        set nearest $reach
+    lassign [eco_port_diode_gate $inst] reach gate
+    if {$reach eq "" || $reach <= $limit} {
+      continue
+    }
+    set gate_box [$gate getBBox]
+    set best ""
+    set best_gap [expr {min($reach, $swap + 1)}]
+    foreach decap $decaps {
+      set gap [eco_outline_gap [$decap getBBox] $gate_box]
+      if {$gap < $best_gap} {
+        set best $decap
+        set best_gap $gap
       }
     }
-    if {$nearest ne "" && $nearest > $worst} {
-      set worst $nearest
+    if {$best eq ""} {
+      continue
+    }
+    lassign [$best getLocation] x y
+    set orient [$best getOrient]
+    set decaps [lsearch -all -inline -not -exact $decaps $best]
+    odb::dbInst_destroy $best
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 958 "$moved port diodes took the place of a decap cell nearer their gate"
+  return $moved
+}
+
+# How far each port diode stands from its gate, after the legalization and
+# the swaps
+proc eco_port_diode_reach {block} {
+  set dbu [$block getDefUnits]
+  set limit [expr {round($::env(ECO_PORT_DIODE_REACH_UM) * $dbu)}]
+  set worst 0
+  set worst_name ""
+  set count 0
+  set over 0
+  foreach inst [$block getInsts] {
+    if {![string match eco_port_diode_* [$inst getName]]} {
+      continue
+    }
+    set reach [lindex [eco_port_diode_gate $inst] 0]
+    if {$reach eq ""} {
+      continue
+    }
+    if {$reach > $limit} {
+      incr over
+    }
+    if {$reach > $worst} {
+      set worst $reach
       set worst_name [$inst getName]
     }
     incr count
   }
   if {$count} {
-    utl::info FLW 957 [format "%d port diodes placed, farthest %.2f um from a gate of its net (%s)" \
-      $count $worst $worst_name]
+    utl::info FLW 957 [format "%d port diodes placed, farthest %.2f um from a gate of its net (%s); %d over %s um" \
+      $count [expr {double($worst) / $dbu}] $worst_name $over $::env(ECO_PORT_DIODE_REACH_UM)]
+  }
+  if {$over} {
+    utl::warn FLW 959 "$over port diodes stand over $::env(ECO_PORT_DIODE_REACH_UM) um from their gate"
   }
 }

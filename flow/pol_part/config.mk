@@ -226,6 +226,10 @@ export PRE_GLOBAL_ROUTE_TCL    = $(PART_DIR)/eco_drc_nets.tcl
 # four hold cells on partition inputs over 220)
 export ECO_PORT_DIODES         = *
 export ECO_PORT_DIODE_SKIP     = clk
+# A diode left farther than this from its gate takes the place of a decap
+# cell nearer to it (flow/common/port_diodes.tcl)
+export ECO_PORT_DIODE_REACH_UM = 5
+export ECO_PORT_DIODE_SWAP_UM  = 20
 endif
 
 # ----------------------------------------------------------------------------
