@@ -297,8 +297,9 @@ $(PART_ECO2W)/6_final.spef: $(PART_ECO2W)/6_final.gds
 	test -f $@
 
 # The third round reads the second round's router report for the nets that
-# it routes again, and puts a diode beside each gate on an input port
-# (flow/common/port_diodes.tcl), which only this round reads
+# it routes again, and puts a diode beside each gate on an input port and
+# beside each SRAM input on a long net (flow/common/port_diodes.tcl), which
+# only this round reads
 $(STAMPS)/part_eco3.sha256: $(PART_ECO2W)/6_final.spef $(PART_ECO2_REPORTS)/5_eco_drc.rpt $(STAMPS)/part_eco.settings \
 	$(STAMPS)/part_eco3.settings $(ECO_INPUTS) flow/pol_part/eco_drc_nets.tcl flow/pol_part/eco_macro_pins.tcl \
 	flow/common/port_diodes.tcl

@@ -540,23 +540,34 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 908 "Buffered $input_buffers input ports that met logic directly"
 
 # With ECO_PORT_DIODES set, the gates on input ports' nets get a diode
-# beside them (flow/common/port_diodes.tcl)
-if {[info exists ::env(ECO_PORT_DIODES)] && $::env(ECO_PORT_DIODES) ne ""} {
+# beside them, and with ECO_MACRO_DIODE_UM the SRAM inputs on long nets
+# (flow/common/port_diodes.tcl)
+set port_diodes  [expr {[info exists ::env(ECO_PORT_DIODES)] && $::env(ECO_PORT_DIODES) ne ""}]
+set macro_diodes [expr {[info exists ::env(ECO_MACRO_DIODE_UM)] && $::env(ECO_MACRO_DIODE_UM) ne ""}]
+if {$port_diodes || $macro_diodes} {
   source [file join [file dirname [info script]] .. common port_diodes.tcl]
+}
+if {$port_diodes} {
   set port_diode_skip [expr {[info exists ::env(ECO_PORT_DIODE_SKIP)] ? $::env(ECO_PORT_DIODE_SKIP) : ""}]
   if {[eco_port_diodes $block $::env(ECO_PORT_DIODES) $port_diode_skip] == 0} {
     utl::error FLW 956 "ECO_PORT_DIODES names no input port that reaches a gate"
   }
 }
+if {$macro_diodes} {
+  eco_macro_input_diodes $block $::env(ECO_MACRO_DIODE_UM)
+}
 global_connect
 eco_legalize
 check_placement
 
-if {[info procs eco_port_diode_reach] ne ""} {
+if {$port_diodes} {
   if {[eco_port_diode_close $block]} {
     check_placement
   }
   eco_port_diode_reach $block
+}
+if {$macro_diodes} {
+  eco_macro_diode_reach $block
 }
 
 # ----------------------------------------------------------------------------

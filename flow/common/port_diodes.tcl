@@ -1,7 +1,6 @@
 # ============================================================================
 # port_diodes.tcl
-# Antenna diodes beside the gates on a level's input ports, sourced by
-# flow/common/eco_timing.tcl where ECO_PORT_DIODES is set
+# Antenna diodes beside port gates and SRAM inputs
 # ============================================================================
 
 # With ECO_PORT_DIODES set, every gate on the net of an input port that it
@@ -73,6 +72,91 @@ proc eco_port_diodes {block patterns skip} {
   }
   utl::info FLW 955 "Put $added diodes beside the gates of $ports input ports; $unloaded named input ports reach no gate"
   return $added
+}
+
+# With ECO_MACRO_DIODE_UM set, every SRAM input whose net spans more than
+# that (half the perimeter of its pins' box) gets a diode beside its pin.
+# The SRAM's own wire behind the pin takes up to 41% of the ratio limit
+# (ANTENNAMAXAREACAR of its LEF), which the router's antenna check does not
+# add, and the repair leaves some nets over even at a margin of 45%. At the
+# pin's gate area of 0.2 um2 a wire of 0.2 um width uses the rest of the
+# limit in about 120 um. Clock pins are left out.
+proc eco_macro_input_diodes {block span_um} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set dbu [$block getDefUnits]
+  set span_limit [expr {round($span_um * $dbu)}]
+  set added 0
+  set pins 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      incr pins
+      set boxes {}
+      foreach other [$net getITerms] {
+        lappend boxes [$other getBBox]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+      }
+      set x0 [lmap box $boxes {$box xMin}]
+      set y0 [lmap box $boxes {$box yMin}]
+      set x1 [lmap box $boxes {$box xMax}]
+      set y1 [lmap box $boxes {$box yMax}]
+      set span [expr {[tcl::mathfunc::max {*}$x1] - [tcl::mathfunc::min {*}$x0] +
+                      [tcl::mathfunc::max {*}$y1] - [tcl::mathfunc::min {*}$y0]}]
+      if {$span <= $span_limit} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set name eco_macro_diode_[$inst getName]_[[$iterm getMTerm] getName]
+      set diode [odb::dbInst_create $block $master [string map {[ _ ] _ / _} $name]]
+      if {$diode eq "NULL"} {
+        utl::error FLW 960 "Macro input diode $name could not be created"
+      }
+      $diode setLocation [$pin xMin] [$pin yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr added
+    }
+  }
+  utl::info FLW 961 "Put $added diodes beside SRAM inputs whose nets span over $span_um um, of $pins inputs"
+  return $added
+}
+
+# How far each SRAM input diode stands from its pin, between outlines
+proc eco_macro_diode_reach {block} {
+  set dbu [$block getDefUnits]
+  set worst 0
+  set worst_name ""
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match eco_macro_diode_* [$inst getName]]} {
+      continue
+    }
+    set nearest ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set reach [eco_outline_gap [$inst getBBox] [$iterm getBBox]]
+      if {$nearest eq "" || $reach < $nearest} {
+        set nearest $reach
+      }
+    }
+    if {$nearest ne "" && $nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+    incr count
+  }
+  utl::info FLW 962 [format "%d SRAM input diodes placed, farthest %.2f um from its pin (%s)" \
+    $count [expr {double($worst) / $dbu}] $worst_name]
 }
 
 # How far a port diode stands from the nearest gate on its net, between

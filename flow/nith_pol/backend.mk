@@ -105,11 +105,12 @@ $(TOP_ECO2)/6_final.spef: $(TOP_ECO2)/6_final.gds
 # config's third-round section; its hook (flow/nith_pol/eco3_refill.tcl)
 # refills decap as the second round's does. Its copy of the second round's
 # database first has its standard cells made movable again
-# (flow/nith_pol/eco3_input.tcl).
+# (flow/nith_pol/eco3_input.tcl). It also puts a diode beside each SRAM
+# input on a long net (flow/common/port_diodes.tcl).
 eco3_input = ECO_INPUT_ODB=$(@D)/5_3_eco_input.odb openroad -no_splash -exit flow/nith_pol/eco3_input.tcl
 $(STAMPS)/top_eco3.sha256: $(TOP_ECO2)/6_final.spef $(STAMPS)/top_route.settings $(STAMPS)/top_eco.settings \
 	$(STAMPS)/top_eco3.settings $(TOP_ECO_SCRIPTS) flow/nith_pol/eco_refill.tcl flow/nith_pol/eco3_refill.tcl \
-	flow/nith_pol/eco2.sdc flow/nith_pol/eco3_input.tcl
+	flow/nith_pol/eco2.sdc flow/nith_pol/eco3_input.tcl flow/common/port_diodes.tcl
 $(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco3.sha256
 	$(call eco_round,$(TOP_ECO2),$(TOP_ECO2)/6_final.spef,eco3,$(top_orfs),$(eco3_input))
 	$(call router_clean,$(TOP_ECO_REPORTS)/5_eco_drc.rpt)

@@ -367,4 +367,8 @@ export POL_FLOW_SDC             = $(TOP_DIR)/eco2.sdc
 # of antenna diodes (flow/nith_pol/eco3_refill.tcl)
 export PRE_GLOBAL_ROUTE_TCL     = $(TOP_DIR)/eco3_refill.tcl
 export ECO_REFILL_PCT           = 4.6
+
+# SRAM inputs on nets that span over 100 um get a diode beside the pin, as
+# in the partition (flow/common/port_diodes.tcl)
+export ECO_MACRO_DIODE_UM       = 100
 endif
