@@ -50,9 +50,9 @@ set ::env(FILL_CONFIG) $rules
 # strips that keep 2 um from the outline, where wires meet the pins, and 1
 # um from the core and from each other. On TopMetal1 and TopMetal2 the
 # strips keep 3.5 um, since fill there must stand 3 um from other fill
-# (TM1Fil.b, TM2Fil.b) and the core's fill reaches the core's edge (T25's
-# GDS broke TM1Fil.b 0.15 um outside it). A hardened block leaves its margin
-# empty, since the top routes there and fills it (flow/common/fill_clear.tcl).
+# (TM1Fil.b, TM2Fil.b) and the core's fill reaches the core's edge. A
+# hardened block leaves its margin empty, since the top routes there and
+# fills it (flow/common/fill_clear.tcl).
 if {!$::env(FILL_MARGIN)} {
   utl::info FLW 450 "No margin fill"
   return

@@ -3,10 +3,9 @@
 # Metal fill taken off the hardened blocks' abstracts
 # ============================================================================
 
-# density_fill fills wherever a block's abstract has no obstruction. Its
-# shapes next to the obstructions then stand too close to the block's own
-# fill inside them (run T14: 7,654 MnFil.a2 and MnFil.c markers at the
-# copies' edges). Every fill shape that reaches within a layer's halo of an
+# density_fill fills wherever a block's abstract has no obstruction, and its
+# shapes next to the obstructions would stand too close to the block's own
+# fill inside them. Every fill shape that reaches within a layer's halo of an
 # instance's abstract box is removed, the box being the union of the
 # master's obstructions and pins. FILL_CLEAR_HALO_UM gives the layers and
 # their halos in um. The die margin outside the box is left to the top,
@@ -99,6 +98,5 @@ set counts [lmap layer [dict keys $halos] {
 utl::info FLW 462 "Fill shapes removed at [llength $boxes] blocks: [join $counts {, }]; $kept kept"
 
 # The flow sources this hook after it has written the stage's database, so
-# the removal is written here. Without it the removed shapes stayed in the
-# GDS (run T18: 8,820 MnFil.a2 and MnFil.c markers at the copies' edges).
+# the removal is written here
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

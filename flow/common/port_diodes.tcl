@@ -7,15 +7,11 @@
 # names (glob patterns), other than those named in ECO_PORT_DIODE_SKIP, gets
 # a diode of its own beside it. The partition's abstract carries no antenna
 # values, so the top routes its long channel nets to the partition's pins
-# without seeing the gates behind them. The top's own diodes beside the pins
-# are joined by whatever layer its router takes: on T22's final layout the
-# stricter antenna deck found four hold delay cells on partition inputs at
-# ratios of 235.3 to 682.6, three of whose top diodes were joined only
-# through Metal4 or Metal5, above the judged layer. A diode beside the gate
-# is joined to it by a short wire on the lowest layers, below every layer
-# that the top adds. Beside the pins it would not be: the pins stand 0.42
-# um apart on the spine edge, and a trial on E14's third round legalized
-# diodes put there up to 89 um away from them.
+# without seeing the gates behind them, and the top's own diodes beside the
+# pins are joined by whatever layer its router takes. A diode beside the
+# gate is joined to it by a short wire on the lowest layers, below every
+# layer that the top adds. The pins stand 0.42 um apart on the spine edge,
+# so diodes put beside them are spread far by the legalization.
 proc eco_port_diodes {block patterns skip} {
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   if {$master eq "NULL"} {
@@ -188,9 +184,8 @@ proc eco_outline_gap {box other} {
 # A diode that the legalization left more than ECO_PORT_DIODE_REACH_UM from
 # its gate takes the place of the nearest decap cell within
 # ECO_PORT_DIODE_SWAP_UM of the gate, if that is nearer. The rows beside the
-# ports are full: on E17 a diode stood 72.5 um from its gate, and the router
-# joined it through Metal5 alone, above the layers that the stricter
-# antenna deck judges, so the gate's Metal4 stood at a ratio of 470.6.
+# ports are full, and a diode far from its gate can be joined to it through
+# Metal5 alone, above the layers that a stricter antenna check judges.
 proc eco_port_diode_close {block} {
   set dbu   [$block getDefUnits]
   set limit [expr {round($::env(ECO_PORT_DIODE_REACH_UM) * $dbu)}]

@@ -161,9 +161,9 @@ export FILL_OMIT_LAYERS        = TopMetal2
 export FILL_MARGIN_OMIT_LAYERS = TopMetal1
 
 # The die margin outside the core is the top's: its wires run there, up to
-# the abstract's obstructions, and its fill fills it. The partition's own
-# margin fill stood within 0.42 um of those wires (MnFil.c on T25's GDS),
-# so the margin stays empty, and the core's fill keeps off its edge
+# the abstract's obstructions, and its fill fills it. Fill of the partition's
+# own there would stand within 0.42 um of those wires (MnFil.c), so the
+# margin stays empty, and the core's fill keeps off its edge
 # (flow/common/fill_edge.tcl).
 export FILL_MARGIN           = 0
 export POST_DENSITY_FILL_TCL = $(COMMON_DIR)/fill_edge.tcl
