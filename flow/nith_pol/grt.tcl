@@ -67,3 +67,44 @@ utl::info FLW 801 "Placed $placed antenna cells at the partition edges"
 global_connect
 detailed_placement
 check_placement
+
+# Reach of each cell from the pin it serves, between outlines
+proc outline_gap {box other} {
+  set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
+  set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+  return [expr {$dx + $dy}]
+}
+foreach kind {in out} {
+  set worst 0
+  set worst_name ""
+  set count 0
+  set far 0
+  foreach cell [$block getInsts] {
+    if {![string match antenna_${kind}_* [$cell getName]]} {
+      continue
+    }
+    set nearest ""
+    foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $cell || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      set gap [outline_gap [$cell getBBox] [$iterm getBBox]]
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+      }
+    }
+    incr count
+    if {$nearest eq ""} {
+      continue
+    }
+    if {$nearest > 10 * [$block getDefUnits]} {
+      incr far
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$cell getName]
+    }
+  }
+  utl::info FLW 803 [format "%d antenna_%s cells, farthest %.2f um from its pin (%s), %d over 10 um" \
+    $count $kind [expr {double($worst) / [$block getDefUnits]}] $worst_name $far]
+}
