@@ -483,7 +483,7 @@ check-layout: signoff-pol_part
 # ----------------------------------------------------------------------------
 # Sign-off and own checks of the routed top
 # ----------------------------------------------------------------------------
-.PHONY: signoff-nith_pol check-layout-top check-flat-timing check-final-netlists
+.PHONY: signoff-nith_pol check-layout-top check-flat-timing check-final-netlists check-antenna-strict check-edge-drc
 TOP_SIGNOFF  := build/signoff/nith_pol
 PART_SIGNOFF := build/signoff/pol_part
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),$(PYTHON))
@@ -504,6 +504,17 @@ check-layout-top: signoff-nith_pol
 	$(PYTHON) scripts/check_ir_em.py $(TOP_SIGNOFF)/ir --report $(TOP_SIGNOFF)/report.json \
 	  --layout $(TOP_ECO)/6_final.odb --level top
 	$(PYTHON) scripts/tap_currents.py $(TOP_SIGNOFF)/ir --config signoff/nith_pol.toml
+
+# The stricter antenna deck on the top's GDS, with the partitions' metal and
+# gates and the SRAMs', which sign-off's antenna check does not see; and the
+# kit's main and extra decks on the bands where the copies meet the top,
+# which sign-off takes as black boxes and whose extra rules it leaves out at
+# this size. Each holds four threads and runs for half an hour or more.
+check-antenna-strict: $(TOP_ECO)/6_final.gds
+	scripts/check_antenna_strict.sh -g $< -t nith_pol -o build/antenna_strict -j 4
+
+check-edge-drc: $(TOP_ECO)/6_final.gds
+	$(PYTHON_KLAYOUT) scripts/check_edge_drc.py --gds $< --top nith_pol --block pol_part --out build/edge_drc --threads 4
 
 # Flat timing of both final netlists, written again with their antenna
 # diodes, whose pins the extraction names. Each corner reads the parasitics
@@ -537,4 +548,5 @@ check-final-netlists: signoff-nith_pol signoff-pol_part
 
 # Not signed off until every step passes
 signoff: signoff-pol_part signoff-nith_pol check-fourstate check-fourstate-gate check-mbist \
-	check-scan check-layout check-layout-top check-flat-timing check-final-netlists
+	check-scan check-layout check-layout-top check-flat-timing check-final-netlists check-antenna-strict \
+	check-edge-drc
