@@ -509,12 +509,16 @@ check-layout-top: signoff-nith_pol
 # gates and the SRAMs', which sign-off's antenna check does not see; and the
 # kit's main and extra decks on the bands where the copies meet the top,
 # which sign-off takes as black boxes and whose extra rules it leaves out at
-# this size. Each holds four threads and runs for half an hour or more.
+# this size. The band reaches 15 um into each copy, past the core's edge,
+# and 10 um out of it. The antenna deck holds four threads; the DRC runs
+# eight single-threaded decks side by side, since the maximal deck uses one
+# core whatever it is given.
 check-antenna-strict: $(TOP_ECO)/6_final.gds
 	scripts/check_antenna_strict.sh -g $< -t nith_pol -o build/antenna_strict -j 4
 
 check-edge-drc: $(TOP_ECO)/6_final.gds
-	$(PYTHON_KLAYOUT) scripts/check_edge_drc.py --gds $< --top nith_pol --block pol_part --out build/edge_drc --threads 4
+	$(PYTHON_KLAYOUT) scripts/check_edge_drc.py --gds $< --top nith_pol --block pol_part --out build/edge_drc \
+	  --inner 15 --outer 10 --guard 5 --threads 1 --jobs 8
 
 # Flat timing of both final netlists, written again with their antenna
 # diodes, whose pins the extraction names. Each corner reads the parasitics
