@@ -442,7 +442,7 @@ ci:
 ci-flow:
 	$(MAKE) --no-print-directory place top-blackbox
 	$(MAKE) --no-print-directory --keep-going early check-floorplan check-fourstate check-scan-in-cases \
-	  check-tap-cases FACTS_ODB=$(PART)/3_place.odb
+	  check-tap-cases check-layout-cases FACTS_ODB=$(PART)/3_place.odb
 
 clean:
 	rm -rf build/pol_part build/pol_part_views build/nith_pol build/stamps build/signoff_ci
@@ -450,7 +450,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-.PHONY: check-fourstate check-fourstate-gate check-mbist check-scan check-layout signoff check-scan-in-cases \
+.PHONY: check-fourstate check-fourstate-gate check-mbist check-scan check-layout signoff check-scan-in-cases check-layout-cases \
 	check-tap-cases
 
 check-fourstate:
@@ -470,12 +470,15 @@ check-scan-in-cases:
 check-tap-cases:
 	tests/power/tap_currents.sh
 
+# Hand-made cases of the layout checks, also in CI
+check-layout-cases:
+	tests/layout/run.sh
+
 # The scan shift simulation of both levels' final netlists
 check-scan: top-scan
 
 # Layout checks of the partition's final layout, after its sign-off run
-check-layout: signoff-pol_part
-	tests/layout/run.sh
+check-layout: signoff-pol_part check-layout-cases
 	$(PYTHON) scripts/check_decap_spares.py $(PART_ECO)/6_final.odb
 	$(PYTHON) scripts/check_ir_em.py build/signoff/pol_part/ir --report build/signoff/pol_part/report.json \
 	  --layout $(PART_ECO)/6_final.odb --level partition
