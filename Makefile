@@ -69,6 +69,7 @@ SETTINGS_eco       := $(COMMON_SETTINGS)|Timing ECO
 SETTINGS_eco2      := $(COMMON_SETTINGS)|Timing ECO|Second ECO round
 SETTINGS_keep      := $(COMMON_SETTINGS)|Kept wires
 SETTINGS_eco3      := $(COMMON_SETTINGS)|Timing ECO|Third ECO round
+SETTINGS_eco4      := $(COMMON_SETTINGS)|Sizing stage
 
 define write_settings
 	@mkdir -p $(@D)

@@ -13,9 +13,9 @@ patience = 3
 [vars]
 part  = "build/pol_part/results/ihp-sg13g2/pol_part/eco3c"
 views = "build/pol_part_views_tree"
-# The top after its third timing ECO round; -D top=...nith_pol/eco2 reads
-# the layout after the second round, -D top=...nith_pol/base the one before
-top   = "build/nith_pol/results/ihp-sg13g2/nith_pol/eco3"
+# The top after its sizing stage; -D top=...nith_pol/eco3 reads the layout
+# after the third ECO round, -D top=...nith_pol/base the one before them
+top   = "build/nith_pol/results/ihp-sg13g2/nith_pol/eco4"
 
 [files]
 synth = "build/nith_pol/results/ihp-sg13g2/nith_pol/base/1_2_yosys.v"

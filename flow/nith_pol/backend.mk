@@ -111,20 +111,46 @@ eco3_input = ECO_INPUT_ODB=$(@D)/5_3_eco_input.odb openroad -no_splash -exit flo
 $(STAMPS)/top_eco3.sha256: $(TOP_ECO2)/6_final.spef $(STAMPS)/top_route.settings $(STAMPS)/top_eco.settings \
 	$(STAMPS)/top_eco3.settings $(TOP_ECO_SCRIPTS) flow/nith_pol/eco_refill.tcl flow/nith_pol/eco3_refill.tcl \
 	flow/nith_pol/eco2.sdc flow/nith_pol/eco3_input.tcl flow/common/port_diodes.tcl
-$(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco3.sha256
+$(TOP_ECO3)/5_route.odb: $(STAMPS)/top_eco3.sha256
 	$(call eco_round,$(TOP_ECO2),$(TOP_ECO2)/6_final.spef,eco3,$(top_orfs),$(eco3_input))
+	$(call router_clean,$(TOP_ECO3_REPORTS)/5_eco_drc.rpt)
+
+$(STAMPS)/top_eco3_final.sha256: $(TOP_ECO3)/5_route.odb $(TOP_FINAL_INPUTS)
+$(TOP_ECO3)/6_final.gds: $(STAMPS)/top_eco3_final.sha256
+	$(call top_final_gds,FLOW_VARIANT=eco3,$(TOP_ECO3_REPORTS))
+
+$(TOP_ECO3)/6_final.spef: $(TOP_ECO3)/6_final.gds
+	test -f $@
+
+# A sizing stage (eco4) on the third round's routed layout, with that
+# round's final extraction: single-drive stages over 0.3 ns on the worst
+# setup paths take the next drive strength, and only the nets of the cells
+# that it sizes or moves are routed again (flow/nith_pol/eco_size.tcl).
+# The third round's repair had left sign-off's setup at -0.032 ns on 14
+# endpoints, through such stages, where it estimated -0.024 ns.
+$(STAMPS)/top_eco4.sha256: $(TOP_ECO3)/6_final.spef $(STAMPS)/top_route.settings $(STAMPS)/top_eco4.settings \
+	flow/nith_pol/eco_size.tcl flow/nith_pol/grt.tcl flow/nith_pol/eco2.sdc flow/common/spef_scale.py
+$(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco4.sha256
+	mkdir -p $(@D)
+	rm -f $@
+	cp $(TOP_ECO3)/5_route.odb $(@D)/5_3_eco_input.odb
+	cp $(TOP_ECO3)/5_route.sdc $(TOP_ECO3)/1_2_yosys.v $(@D)/
+	$(PYTHON) flow/common/spef_scale.py $(TOP_ECO3)/6_final.spef $(@D)/slow.spef 1.12
+	$(PYTHON) flow/common/spef_scale.py $(TOP_ECO3)/6_final.spef $(@D)/fast.spef 0.88
+	$(top_orfs) FLOW_VARIANT=eco4 run RUN_SCRIPT=flow/nith_pol/eco_size.tcl RUN_LOG_NAME_STEM=5_4_size
 	$(call router_clean,$(TOP_ECO_REPORTS)/5_eco_drc.rpt)
 
-$(STAMPS)/top_eco3_final.sha256: $(TOP_ECO)/5_route.odb $(TOP_FINAL_INPUTS)
-$(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco3_final.sha256
-	$(call top_final_gds,FLOW_VARIANT=eco3,$(TOP_ECO_REPORTS))
+$(STAMPS)/top_eco4_final.sha256: $(TOP_ECO)/5_route.odb $(TOP_FINAL_INPUTS)
+$(TOP_ECO)/6_final.gds: $(STAMPS)/top_eco4_final.sha256
+	$(call top_final_gds,FLOW_VARIANT=eco4,$(TOP_ECO_REPORTS))
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_final.gds
 	test -f $@
 
-.PHONY: top-eco top-eco1 top-eco2
+.PHONY: top-eco top-eco1 top-eco2 top-eco3
 top-eco1: $(TOP_ECO1)/6_final.gds
 top-eco2: $(TOP_ECO2)/6_final.gds
+top-eco3: $(TOP_ECO3)/6_final.gds
 top-eco: $(TOP_ECO)/6_final.gds
 
 # Picture of the final layout, as for the partition

@@ -7,15 +7,17 @@
 # SETTINGS_*, PART, TOP and PART_CONFIG it uses.
 
 TOP_CONFIG   := flow/nith_pol/config.mk
-# The top after its first timing ECO round, after its second, and after its
-# third, which is the layout that sign-off, the checks and the hand-off read
-# (backend.mk)
+# The top after its first timing ECO round, after its second and after its
+# third, and after the sizing stage, which is the layout that sign-off, the
+# checks and the hand-off read (backend.mk)
 TOP_ECO1         := build/nith_pol/results/$(PLATFORM)/nith_pol/eco
 TOP_ECO1_REPORTS := build/nith_pol/reports/$(PLATFORM)/nith_pol/eco
 TOP_ECO2         := build/nith_pol/results/$(PLATFORM)/nith_pol/eco2
 TOP_ECO2_REPORTS := build/nith_pol/reports/$(PLATFORM)/nith_pol/eco2
-TOP_ECO          := build/nith_pol/results/$(PLATFORM)/nith_pol/eco3
-TOP_ECO_REPORTS  := build/nith_pol/reports/$(PLATFORM)/nith_pol/eco3
+TOP_ECO3         := build/nith_pol/results/$(PLATFORM)/nith_pol/eco3
+TOP_ECO3_REPORTS := build/nith_pol/reports/$(PLATFORM)/nith_pol/eco3
+TOP_ECO          := build/nith_pol/results/$(PLATFORM)/nith_pol/eco4
+TOP_ECO_REPORTS  := build/nith_pol/reports/$(PLATFORM)/nith_pol/eco4
 TOP_REPORTS  := $(call reports,nith_pol)
 TOP_LOGS     := $(call logs,nith_pol)
 VIEWS        := build/pol_part_views

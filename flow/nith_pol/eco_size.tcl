@@ -1,0 +1,166 @@
+# ============================================================================
+# eco_size.tcl
+# Slow weak stages on the worst setup paths, sized up
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_eco_input.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(POL_FLOW_SDC)
+
+# The flow's final extraction, scaled as sign-off scales it
+read_spef -corner slow $::env(RESULTS_DIR)/slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/fast.spef
+
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]] && [$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    utl::info FLW 981 [format "%s %s: setup %.3f ns, hold %.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+}
+report_slack "Before sizing"
+
+# ----------------------------------------------------------------------------
+# Stages to size
+# ----------------------------------------------------------------------------
+# The timing repair of the last round left the slow corner's worst paths at
+# the drive strength that the tree stage gave them: single-drive buffers and
+# gates on long wires, each over ECO_SIZE_DELAY_NS. Every such stage on a
+# path under ECO_SIZE_SLACK_NS takes the next drive strength of its cell
+# (buffers the fourfold one), which keeps its pins and so its wires.
+set paths_report $::env(REPORTS_DIR)/5_4_size_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count $::env(ECO_SIZE_PATHS) -endpoint_path_count 1 \
+  -slack_max $::env(ECO_SIZE_SLACK_NS) -fields {cap slew} -digits 4 > $paths_report
+
+set stream [open $paths_report]
+set text [read $stream]
+close $stream
+set sized [dict create]
+set paths 0
+set in_data 0
+set clock_done 0
+foreach line [split $text "\n"] {
+  if {[string match "Startpoint:*" $line]} {
+    incr paths
+    set in_data 0
+    set clock_done 0
+    continue
+  }
+  if {[string match "*data arrival time*" $line]} {
+    set in_data 0
+    continue
+  }
+  # The data path begins at the launching register's clock pin
+  if {!$clock_done && [regexp {\^ \S+/CLK \(sg13g2_\S+\)} $line]} {
+    set clock_done 1
+    set in_data 1
+    continue
+  }
+  if {!$in_data} {
+    continue
+  }
+  if {![regexp {^\s+\d+\s+[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/(\w+)\s+\((sg13g2_\w+)\)} $line -> delay pin_path pin cell]} {
+    continue
+  }
+  if {$delay < $::env(ECO_SIZE_DELAY_NS) || ![regexp {^(sg13g2_\w+)_1$} $cell -> base]} {
+    continue
+  }
+  set inst_name [string map {\\ ""} $pin_path]
+  if {[dict exists $sized $inst_name]} {
+    continue
+  }
+  set target ""
+  foreach drive [expr {$base eq "sg13g2_buf" ? {4 2} : {2}}] {
+    if {[[ord::get_db] findMaster ${base}_$drive] ne "NULL"} {
+      set target ${base}_$drive
+      break
+    }
+  }
+  if {$target ne ""} {
+    dict set sized $inst_name $target
+  }
+}
+if {$paths == 0} {
+  utl::error FLW 982 "No path under $::env(ECO_SIZE_SLACK_NS) ns in $paths_report"
+}
+
+set done 0
+dict for {inst_name target} $sized {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 983 "No instance $inst_name of the paths report"
+  }
+  set from [[$inst getMaster] getName]
+  if {![$inst swapMaster [[ord::get_db] findMaster $target]]} {
+    utl::error FLW 984 "$inst_name could not take $target"
+  }
+  utl::info FLW 985 "$inst_name: $from to $target"
+  incr done
+}
+utl::info FLW 986 "Sized $done stages on $paths paths under $::env(ECO_SIZE_SLACK_NS) ns"
+report_slack "After sizing, on the old wires"
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+# Only the plain fill goes, since remove_fillers would take the decap too
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+check_placement
+
+# Every net of a sized or moved cell is routed again
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $sized $name] || ![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 987 "[dict size $nets] nets of sized or moved cells are routed again"
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_size.rpt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
+  -droute_end_iter 64 -verbose 1
+
+set over [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antenna.rpt]
+if {$over} {
+  utl::warn FLW 988 "$over nets over the antenna limit after sizing"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
