@@ -35,6 +35,7 @@ report_slack "Before sizing"
 # gates on long wires, each over ECO_SIZE_DELAY_NS. Every such stage on a
 # path under ECO_SIZE_SLACK_NS takes the next drive strength of its cell
 # (buffers the fourfold one), which keeps its pins and so its wires.
+# Registers, latches, clock gates and hold delay cells are left alone.
 set paths_report $::env(REPORTS_DIR)/5_4_size_paths.rpt
 report_checks -path_delay max -corner slow -group_path_count $::env(ECO_SIZE_PATHS) -endpoint_path_count 1 \
   -slack_max $::env(ECO_SIZE_SLACK_NS) -fields {cap slew} -digits 4 > $paths_report
@@ -66,10 +67,14 @@ foreach line [split $text "\n"] {
   if {!$in_data} {
     continue
   }
-  if {![regexp {^\s+\d+\s+[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/(\w+)\s+\((sg13g2_\w+)\)} $line -> delay pin_path pin cell]} {
+  if {![regexp {^\s+[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/(\w+)\s+\((sg13g2_\w+)\)} $line -> delay pin_path pin cell]} {
     continue
   }
   if {$delay < $::env(ECO_SIZE_DELAY_NS) || ![regexp {^(sg13g2_\w+)_1$} $cell -> base]} {
+    continue
+  }
+  # Registers, latches, clock gates and hold delay cells keep their size
+  if {[regexp {^sg13g2_(s?df|dl|s?lgcp)} $cell]} {
     continue
   }
   set inst_name [string map {\\ ""} $pin_path]
@@ -89,6 +94,9 @@ foreach line [split $text "\n"] {
 }
 if {$paths == 0} {
   utl::error FLW 982 "No path under $::env(ECO_SIZE_SLACK_NS) ns in $paths_report"
+}
+if {[dict size $sized] == 0} {
+  utl::error FLW 989 "No stage to size on $paths paths in $paths_report"
 }
 
 set done 0
