@@ -377,12 +377,14 @@ endif
 # Sizing stage
 # ----------------------------------------------------------------------------
 # The sizing stage (FLOW_VARIANT eco4) reads the third round's routed layout
-# and final extraction with the second round's SDC. Every single-drive
-# stage over 0.3 ns on the 200 worst paths under 0.05 ns of setup slack at
-# the slow corner takes the next drive strength (flow/nith_pol/eco_size.tcl).
+# and final extraction with the second round's SDC. Every stage over 0.25
+# ns on the 200 worst paths under 0.05 ns of setup slack at the slow corner
+# takes the next drive strength, in up to four passes
+# (flow/nith_pol/eco_size.tcl).
 ifeq ($(FLOW_VARIANT),eco4)
 export POL_FLOW_SDC             = $(TOP_DIR)/eco2.sdc
 export ECO_SIZE_SLACK_NS        = 0.05
-export ECO_SIZE_DELAY_NS        = 0.3
+export ECO_SIZE_DELAY_NS        = 0.25
 export ECO_SIZE_PATHS           = 200
+export ECO_SIZE_PASSES          = 4
 endif

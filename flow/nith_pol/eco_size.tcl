@@ -34,89 +34,103 @@ report_slack "Before sizing"
 # the drive strength that the tree stage gave them: single-drive buffers and
 # gates on long wires, each over ECO_SIZE_DELAY_NS. Every such stage on a
 # path under ECO_SIZE_SLACK_NS takes the next drive strength of its cell
-# (buffers the fourfold one), which keeps its pins and so its wires.
+# (single-drive buffers the fourfold one), which keeps its pins and so its
+# wires, in passes of ECO_SIZE_PATHS paths while the margin is missed.
 # Registers, latches, clock gates and hold delay cells are left alone.
-set paths_report $::env(REPORTS_DIR)/5_4_size_paths.rpt
-report_checks -path_delay max -corner slow -group_path_count $::env(ECO_SIZE_PATHS) -endpoint_path_count 1 \
-  -slack_max $::env(ECO_SIZE_SLACK_NS) -fields {cap slew} -digits 4 > $paths_report
+proc size_pass {pass} {
+  set block [ord::get_db_block]
+  set paths_report $::env(REPORTS_DIR)/5_4_size_paths_$pass.rpt
+  report_checks -path_delay max -corner slow -group_path_count $::env(ECO_SIZE_PATHS) -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SIZE_SLACK_NS) -fields {cap slew} -digits 4 > $paths_report
 
-set stream [open $paths_report]
-set text [read $stream]
-close $stream
-set sized [dict create]
-set paths 0
-set in_data 0
-set clock_done 0
-foreach line [split $text "\n"] {
-  if {[string match "Startpoint:*" $line]} {
-    incr paths
-    set in_data 0
-    set clock_done 0
-    continue
-  }
-  if {[string match "*data arrival time*" $line]} {
-    set in_data 0
-    continue
-  }
-  # The data path begins at the launching register's clock pin
-  if {!$clock_done && [regexp {\^ \S+/CLK \(sg13g2_\S+\)} $line]} {
-    set clock_done 1
-    set in_data 1
-    continue
-  }
-  if {!$in_data} {
-    continue
-  }
-  if {![regexp {^\s+[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/(\w+)\s+\((sg13g2_\w+)\)} $line -> delay pin_path pin cell]} {
-    continue
-  }
-  if {$delay < $::env(ECO_SIZE_DELAY_NS) || ![regexp {^(sg13g2_\w+)_1$} $cell -> base]} {
-    continue
-  }
-  # Registers, latches, clock gates and hold delay cells keep their size
-  if {[regexp {^sg13g2_(s?df|dl|s?lgcp)} $cell]} {
-    continue
-  }
-  set inst_name [string map {\\ ""} $pin_path]
-  if {[dict exists $sized $inst_name]} {
-    continue
-  }
-  set target ""
-  foreach drive [expr {$base eq "sg13g2_buf" ? {4 2} : {2}}] {
-    if {[[ord::get_db] findMaster ${base}_$drive] ne "NULL"} {
-      set target ${base}_$drive
-      break
+  set stream [open $paths_report]
+  set text [read $stream]
+  close $stream
+  set wanted [dict create]
+  set paths 0
+  set in_data 0
+  set clock_done 0
+  foreach line [split $text "\n"] {
+    if {[string match "Startpoint:*" $line]} {
+      incr paths
+      set in_data 0
+      set clock_done 0
+      continue
+    }
+    if {[string match "*data arrival time*" $line]} {
+      set in_data 0
+      continue
+    }
+    # The data path begins at the launching register's clock pin
+    if {!$clock_done && [regexp {\^ \S+/CLK \(sg13g2_\S+\)} $line]} {
+      set clock_done 1
+      set in_data 1
+      continue
+    }
+    if {!$in_data} {
+      continue
+    }
+    if {![regexp {^\s+[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/(\w+)\s+\((sg13g2_\w+)_(\d+)\)} $line -> delay pin_path pin base drive]} {
+      continue
+    }
+    if {$delay < $::env(ECO_SIZE_DELAY_NS) || [regexp {^sg13g2_(s?df|dl|s?lgcp)} $base]} {
+      continue
+    }
+    set drives [expr {$base eq "sg13g2_buf" ? {2 4 8} : {2 4}}]
+    set target ""
+    foreach next $drives {
+      if {$next > $drive && [[ord::get_db] findMaster ${base}_$next] ne "NULL"} {
+        set target ${base}_$next
+        break
+      }
+    }
+    if {$target ne "" && $base eq "sg13g2_buf" && $drive == 1 && [[ord::get_db] findMaster sg13g2_buf_4] ne "NULL"} {
+      set target sg13g2_buf_4
+    }
+    if {$target ne ""} {
+      dict set wanted [string map {\\ ""} $pin_path] $target
     }
   }
-  if {$target ne ""} {
-    dict set sized $inst_name $target
+  if {$paths == 0} {
+    return 0
   }
-}
-if {$paths == 0} {
-  utl::error FLW 982 "No path under $::env(ECO_SIZE_SLACK_NS) ns in $paths_report"
-}
-if {[dict size $sized] == 0} {
-  utl::error FLW 989 "No stage to size on $paths paths in $paths_report"
+
+  set done 0
+  dict for {inst_name target} $wanted {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 983 "No instance $inst_name of the paths report"
+    }
+    set from [[$inst getMaster] getName]
+    if {![$inst swapMaster [[ord::get_db] findMaster $target]]} {
+      utl::error FLW 984 "$inst_name could not take $target"
+    }
+    utl::info FLW 985 "$inst_name: $from to $target"
+    dict set ::sized [$inst getName] $target
+    incr done
+  }
+  utl::info FLW 986 "Pass $pass sized $done stages on $paths paths under $::env(ECO_SIZE_SLACK_NS) ns"
+  return $done
 }
 
-set done 0
-dict for {inst_name target} $sized {
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+# Passes go on while the worst path misses the margin and stages are found
+set ::sized [dict create]
+for {set pass 1} {$pass <= $::env(ECO_SIZE_PASSES)} {incr pass} {
+  if {[sta::worst_slack -max -corner slow] >= $::env(ECO_SIZE_SLACK_NS)} {
+    break
   }
-  if {$inst eq "NULL"} {
-    utl::error FLW 983 "No instance $inst_name of the paths report"
+  if {[size_pass $pass] == 0} {
+    break
   }
-  set from [[$inst getMaster] getName]
-  if {![$inst swapMaster [[ord::get_db] findMaster $target]]} {
-    utl::error FLW 984 "$inst_name could not take $target"
-  }
-  utl::info FLW 985 "$inst_name: $from to $target"
-  incr done
+  report_slack "After pass $pass, on the old wires"
 }
-utl::info FLW 986 "Sized $done stages on $paths paths under $::env(ECO_SIZE_SLACK_NS) ns"
-report_slack "After sizing, on the old wires"
+set sized $::sized
+if {[dict size $sized] == 0} {
+  utl::error FLW 989 "No stage to size on the paths under $::env(ECO_SIZE_SLACK_NS) ns"
+}
 
 # ----------------------------------------------------------------------------
 # Placement and routing
