@@ -460,7 +460,10 @@ The figures below rest on an abstract or on one corner, and are estimates.
 =============
 
 Both levels give SIGNOFF PASS, and release 1.1 is made (section 10). The
-items below are open, each with its figure.
+items below are open, each with its figure. The first two are faults of
+release 1.1's GDS that sign-off does not judge. The flow on main after the
+release mends both (partition E18 and top T26), but T26 misses setup by
+0.032 ns on 14 endpoints and is not signed off, so the release stands.
 
 ======================  ===============================================================  ======
 Item                    State                                                            Run
@@ -469,8 +472,12 @@ Stricter antenna deck   One cell: ``u_part0``'s hold delay cell on the input por
                         ``bist_cmd[20]``, 10 um inside the spine edge, reads a
                         cumulative ratio of 470.6 against the 220 that the sign-off
                         notes let stand. The partition's port diode and the top's pin
-                        diode join that net through Metal5 only. Mending it needs a
-                        rebuild of both levels. Sign-off's own antenna check passes
+                        diode join that net through Metal5 only. Sign-off's own
+                        antenna check passes. T26: no ratio over 220
+Fill at the copies'     The kit's MnFil.c (Metal2 to Metal5) and TM1Fil.b are broken     T25
+edges                   where the top's wires run in the copies' die margin, which the
+                        partition had filled. T26: no marker of the kit's main and
+                        maximal decks in the bands at the copies' edges
 Thin margins            Setup is met by 4.8 ps at the top, and the partition's clock     T25, E17
                         port skew is 0.496 ns against 0.5 ns
 Clean-checkout build    No ``make signoff`` from a clean checkout has run on this RTL    E17, T25

@@ -92,4 +92,8 @@ E17   pol_part   stage after last round      -0.008      -0.008     0.039      0
 E17   pol_part   box from first ECO, PASS    0.030       -          0.040      0       clean     -     26,981 final           ``e17_t25_core_box_build``
 T25   nith_pol   sign-off, record FAIL       0.0048      -          0.030      0       clean     -     -                      ``e17_t25_core_box_build``
 T25   nith_pol   --release, SIGNOFF PASS     0.0048      -          0.030      0       clean     -     41,439 final           ``t25_record_release``
+E18   pol_part   make sign-off, PASS         0.024       -          0.040      0       clean     -     20,626 synthesized     ``e18_t26_fill_antenna_build``
+T26   nith_pol   third round, sign-off FAIL  -0.032      -0.157     0.045      0       clean     -     27,611 synthesized     ``e18_t26_fill_antenna_build``
+T26   nith_pol   sizing stage, flow report   -0.027 fin  -          -          0       -         -     -                      ``e18_t26_fill_antenna_build``
+T26   nith_pol   sizing stage, sign-off FAIL  -0.025     -0.125     0.044      0       clean     -     27,611 synthesized     ``e18_t26_fill_antenna_build``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================

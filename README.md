@@ -9,19 +9,21 @@ in descriptor order, at up to 120 M descriptors/s. It is built in IHP SG13G2 at
 
 ![Routed partition](doc/images/pol_part_layout.png)
 
-The picture is the partition's signed-off layout of run E17 (GDS), built
-by make in the build clone at commit 15ce97c (`flow/common/layout_picture.py`,
-the Makefile's picture rule), with the four table macros stacked against the
-west edge and the logic bands between them.
+The picture is the partition's signed-off layout of run E18 (GDS), built
+by make from an empty build folder in a build clone that stood at commit
+a37437f when the partition was finished (`flow/common/layout_picture.py`,
+the Makefile's picture rule), with the
+four table macros stacked against the west edge and the logic bands
+between them.
 
 ![Routed top](doc/images/nith_pol_final.png)
 
-The top's final layout after its third timing ECO round, run T25 (GDS),
-built by make in the build clone at commit 15ce97c on the views of
-partition E17 (`flow/common/layout_picture.py`, the make rule's command),
-signed off (below). The four partitions lie beside the
-spine, the counter memories across the spine's ends, and the TopMetal1 and
-TopMetal2 grid over the whole block.
+The top's final layout after its sizing stage, run T26 (GDS), built by
+make in the same build clone at commit 0a6c5eb on the views of partition
+E18 (`flow/common/layout_picture.py`, the make rule's command). It is not
+signed off (below). The four partitions lie beside the spine, the counter
+memories across the spine's ends, and the TopMetal1 and TopMetal2 grid
+over the whole block.
 
 **Both levels give SIGNOFF PASS: partition E17 and top T25, release 1.1.**
 They carry the partition's zero-sweep mend (the sweep owns the macro ports
@@ -72,6 +74,31 @@ records, pictures and the recorded sign-off figures only
   before the two mends; its figures stand in the run records
   (`runs/e13_e14_release_build.rst`, `runs/t22_release_signoff.rst`).
 
+**The flow on main after release 1.1 builds a top that is not signed off.**
+It mends two faults of T25's GDS that sign-off does not judge: fill spaced
+too closely to wires at the partition copies' edges (the kit's MnFil.c and
+TM1Fil.b) and one partition input over the stricter antenna deck's limit.
+Make built it from an empty build folder as partition E18 and top T26
+(`runs/e18_t26_fill_antenna_build.rst`).
+
+- Partition E18: SIGNOFF PASS with 30 checks in make's sign-off run, the
+  kit's extra rules included (`runs/excerpts/pol_part_e18_signoff.txt`):
+  setup +0.024 ns, hold +0.040 ns, clock port skew 0.498 ns.
+- Top T26 after its third ECO round: SIGNOFF FAIL, 29 checks passed, DRC
+  and LVS among them. Setup missed by 0.032 ns on 14 endpoints, and the
+  record check failed on 18,958 excepted endpoints against 18,964
+  (`runs/excerpts/nith_pol_t26_eco3_signoff.txt`). A sizing stage after
+  the third round (`flow/nith_pol/eco_size.tcl`) took the flow's estimate
+  to -0.027 ns; the worst path left is counter memory 0's read into
+  `u_drop_counters`, which T25 met by 4.8 ps. Sign-off of the sized
+  layout: SIGNOFF FAIL, setup -0.025 ns on 13 endpoints and the same
+  record check, 29 checks passed (`runs/excerpts/nith_pol_t26_signoff.txt`).
+- The stricter antenna deck finds no ratio over 220 on T26 (28 markers
+  from 200 to 220), and the kit's main and maximal decks find no marker
+  in the bands around the copies' edges (`make check-antenna-strict`,
+  `make check-edge-drc`). The other own checks of `make signoff` were not
+  run on E18 and T26.
+
 ## Targets
 
 Each figure names its run (see `runs/index.rst`) and the commit it was measured on.
@@ -107,7 +134,9 @@ Each figure names its run (see `runs/index.rst`) and the commit it was measured 
 | Top routed setup, slow corner, sign-off | >= 0 ns | +0.0048 ns in func and mbist, worst counter memory 0's read into `u_drop_counters` (T22: +0.040 ns; T21: -0.006 ns at one clock-gate enable) | T25 `--release`, 6790323 |
 | Top routed hold, every corner, sign-off | >= 0 ns | met, +0.030 ns at the fast corner (T22: +0.033 ns) | T25 `--release`, 6790323 |
 | Top fanout, slew, capacitance, port buffers, sign-off | no violation | none; clock port skew 0.424 ns (limit 0.5), clock-pin slew 101.1 ps (T22: 0.461 ns, 105.5 ps) | T25 `--release`, 6790323 |
-| Top antenna, sign-off | ratio <= 200 | passes (T15: 4 nets over, 209.3 to 551.4); the stricter deck of the sign-off notes is a pending row | T25 `--release`, 6790323 |
+| Top antenna, sign-off | ratio <= 200 | passes (T15: 4 nets over, 209.3 to 551.4) | T25 `--release`, 6790323 |
+| Stricter antenna deck, top GDS with the partitions' and SRAMs' metal | no ratio over 220 | none over 220, 28 markers from 200 to 220 at 6 places (T25: one gate at 470.6) | `make check-antenna-strict`, T26 third round, a0bcc56 |
+| Kit main and maximal decks, bands at the copies' edges | no marker | none in the four bands, 15 um inside to 10 um outside each copy (T25: MnFil.c on Metal2 to Metal5, TM1Fil.b) | `make check-edge-drc`, T26 third round, a0bcc56 |
 | Top DRC, main rules | clean | clean: no marker on the main and density decks; a release of over 10,000 cells leaves the extra rules out (T18: 8,820 fill markers at the copies' edges and 16,384 off-grid pin markers inside the kit's SRAMs) | T25 `--release`, 6790323 |
 | Top LVS | clean | clean, the partition taken from its own passing run | T25 `--release`, 6790323 |
 | Flat timing, both final netlists | >= 0 ns | passes in every mode at both corners, with sign-off's port reference registers: slow setup +0.005 ns (func, mbist), scan +2.308 ns, hold 0.096 ns; fast hold 0.030 ns (first form, with the flat session's own references: -0.158 ns at `verd_ready`) | `scripts/flat_timing.sh` in `make signoff`, T25 with E17, 3ff64dd |
@@ -139,19 +168,24 @@ of full load); the block mutants (28 of 30); the hand-off views (`make
 handoff`, `doc/handoff.rst`) built from E17 and T25, whose completeness
 check passes on both levels; release 1.1 (above); CI.
 
-Open (the first item is the `antenna_strict` row in `signoff/pending`):
+Open:
 
-- Strict antenna deck (T25): one cell. The deck of the sign-off notes
-  flags `u_part0`'s hold delay cell `hold4322` on the input port
-  `bist_cmd[20]`, 10 um inside the spine edge, at a cumulative ratio of
-  470.6 (Metal4 448.1 of it), over the 220 that the notes let stand. The
-  partition's port diode (`flow/common/port_diodes.tcl`) and the top's pin
-  diode both join that net through Metal5 only, above the layers that the
-  deck's lower steps judge (`scripts/pin_net_layers.tcl`,
-  `runs/t25_record_release.rst`). T22, before the port diodes, had four
-  such cells over 220. Mending it needs a rebuild of both levels, with the
-  port diodes or the pin diodes joined on Metal3 and below. Sign-off's own
-  antenna check and the kit's deck pass.
+- Top sign-off on main: T26 misses setup (above), so main does not build
+  a signed-off top; release 1.1 is the signed-off design. The binding
+  path, counter memory 0's read into `u_drop_counters`, has no stage to
+  size (6.98 ns of the SRAM's clock-to-output and one buf_8), and its SRAM
+  is clocked 0.71 ns after the capturing registers. Moving that SRAM's
+  clock earlier, against the setup of the paths into it, was not tried.
+- Antenna diodes: 76 of the partition's 110 port diodes stand over 5 um
+  from their gate and 369 of the top's 460 pin diodes over 10 um from the
+  pin, since the rows there are full. The stricter deck passes T26, but
+  the layers that join each diode were not traced, so a new route can
+  move a fault to another net; the check runs on every `make signoff`.
+- The edge check covers the bands around the copies, not the die margin
+  along the spine, where only sign-off's main and density decks run.
+- The own checks of `make signoff` other than the two above (flat timing,
+  IR, decap and spares, scan, MBIST and idle power on the final netlists)
+  were not run on E18 and T26.
 - The top's own hand-off Liberty keeps its input checks derate-free: its
   inputs are bounded by exceptions and a second clock, where the fold of
   the partition's views (`scripts/view_derates.tcl`) does not hold.
