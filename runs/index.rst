@@ -95,5 +95,5 @@ T25   nith_pol   --release, SIGNOFF PASS     0.0048      -          0.030      0
 E18   pol_part   make sign-off, PASS         0.024       -          0.040      0       clean     -     20,626 synthesized     ``e18_t26_fill_antenna_build``
 T26   nith_pol   third round, sign-off FAIL  -0.032      -0.157     0.045      0       clean     -     27,611 synthesized     ``e18_t26_fill_antenna_build``
 T26   nith_pol   sizing stage, flow report   -0.027 fin  -          -          0       -         -     -                      ``e18_t26_fill_antenna_build``
-T26   nith_pol   sizing stage, sign-off FAIL  -0.025     -0.125     0.044      0       clean     -     27,611 synthesized     ``e18_t26_fill_antenna_build``
+T26   nith_pol   sizing, sign-off FAIL       -0.025      -0.125     0.044      0       clean     -     27,611 synthesized     ``e18_t26_fill_antenna_build``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================
