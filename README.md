@@ -258,8 +258,9 @@ after the second and taken back again after the third and every route
 inside the abstract's box (`flow/pol_part/eco_core_wires.tcl`), and
 streams the final GDS, `make signoff-pol_part` signs it off,
 `make top-gds` takes the top to GDS, `make top-eco` repairs the routed top in three
-rounds (flow/common/eco_timing.tcl, as for the partition; `make top-eco1` and
-`make top-eco2` stop after the first and the second) and streams its final GDS,
+rounds (flow/common/eco_timing.tcl, as for the partition; `make top-eco1`,
+`make top-eco2` and `make top-eco3` stop after each) and a sizing stage
+(flow/nith_pol/eco_size.tcl), and streams its final GDS,
 and `make signoff-nith_pol` signs that off, after the partition's own run.
 `make signoff` rebuilds both levels from RTL to their final GDS, ECOs
 included, and runs both levels' sign-off and every own check below on the
@@ -269,7 +270,9 @@ view sets and checks them (`scripts/handoff/check_handoff.py`).
 gated branch. The project's own checks, outside `signoff`: `tests/mbist/run.sh` (faulty-SRAM MBIST),
 `tests/fourstate/run.sh` (four-state simulation), `make check-scan` (scan shift through
 all 20 chains), `make check-floorplan`, `scripts/check_decap_spares.py`,
-`scripts/check_ir_em.py`, `scripts/check_tm2_spacing.py`, `scripts/flat_timing.sh`,
+`scripts/check_ir_em.py`, `scripts/check_tm2_spacing.py`, `scripts/check_antenna_strict.sh`
+(the stricter antenna deck on the top's GDS), `scripts/check_edge_drc.py` (the kit's main
+and maximal decks on the copies' edge bands), `scripts/flat_timing.sh`,
 `scripts/clock_slew.tcl`, `scripts/idle_power.sh` (with `scripts/slash_names.sh`),
 `scripts/mbist_final.sh`, `scripts/check_scan_in_loads.py` (the premise of the
 scan inputs' functional false path, on both final netlists),
