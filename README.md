@@ -96,8 +96,14 @@ Make built it from an empty build folder as partition E18 and top T26
 - The stricter antenna deck finds no ratio over 220 on T26 (28 markers
   from 200 to 220), and the kit's main and maximal decks find no marker
   in the bands around the copies' edges (`make check-antenna-strict`,
-  `make check-edge-drc`). The other own checks of `make signoff` were not
-  run on E18 and T26.
+  `make check-edge-drc`). Other own checks run on E18 and T26's sized
+  layout: TM2.bR, decap (4.59%) and spares, static drop (0.436% at 1.25 x
+  full load) and MBIST on the final netlists (6,106 cycles, 18 of 18)
+  pass; flat timing fails with sign-off's setup (-0.025 ns in func and
+  mbist at the slow corner), and its fast corner was not reached. The
+  tap currents were printed without a verdict read; idle power, the
+  partition's layout checks, scan shift and the four-state checks were
+  not run on this build.
 
 ## Targets
 
@@ -183,9 +189,8 @@ Open:
   move a fault to another net; the check runs on every `make signoff`.
 - The edge check covers the bands around the copies, not the die margin
   along the spine, where only sign-off's main and density decks run.
-- The own checks of `make signoff` other than the two above (flat timing,
-  IR, decap and spares, scan, MBIST and idle power on the final netlists)
-  were not run on E18 and T26.
+- Own checks not run on E18 and T26: idle power, the partition's layout
+  checks, scan shift, four-state, and flat timing at the fast corner.
 - The top's own hand-off Liberty keeps its input checks derate-free: its
   inputs are bounded by exceptions and a second clock, where the fold of
   the partition's views (`scripts/view_derates.tcl`) does not hold.
