@@ -174,7 +174,7 @@ of full load); the block mutants (28 of 30); the hand-off views (`make
 handoff`, `doc/handoff.rst`) built from E17 and T25, whose completeness
 check passes on both levels; release 1.1 (above); CI.
 
-Open:
+Open (the first item's two failed checks are the rows of `signoff/pending`):
 
 - Top sign-off on main: T26 misses setup (above), so main does not build
   a signed-off top; release 1.1 is the signed-off design. The binding
