@@ -34,9 +34,14 @@ proc read_capture_arrival {name port} {
   if {[llength $outs] == 0} {
     return ""
   }
-  set earliest ""
+  # The path ends are read before any arrival is asked for: a new search
+  # frees them, and reading one after it crashed the timer
+  set ends {}
   foreach path_end [find_timing_paths -from $outs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set end [get_property $path_end endpoint]
+    lappend ends [get_property $path_end endpoint]
+  }
+  set earliest ""
+  foreach end $ends {
     if {[$end is_top_level_port]} {
       continue
     }
