@@ -11,7 +11,7 @@ top_orfs = $(call orfs,nith_pol) PART_VIEW_DIR=$(abspath $(TREE_VIEWS)) PART_GDS
 .PHONY: top-cts top-grt top-route top-gds top-final-picture
 
 $(STAMPS)/top_cts.sha256: $(TOP)/3_place.odb $(TOP)/3_place.sdc $(STAMPS)/top_cts.settings \
-	flow/nith_pol/cts.tcl flow/common/pre_cts.tcl flow/common/macro_clocks.tcl \
+	flow/nith_pol/cts.tcl flow/nith_pol/sram_clocks.tcl flow/common/pre_cts.tcl flow/common/macro_clocks.tcl \
 	flow/nith_pol/flow.sdc constraints/nith_pol/func.sdc \
 	flow/pol_part/report.tcl $(TREE_VIEW_LIBS)
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sha256
@@ -122,14 +122,16 @@ $(TOP_ECO3)/6_final.gds: $(STAMPS)/top_eco3_final.sha256
 $(TOP_ECO3)/6_final.spef: $(TOP_ECO3)/6_final.gds
 	test -f $@
 
-# A sizing stage (eco4) on the third round's routed layout, with that
-# round's final extraction: single-drive stages over 0.3 ns on the worst
-# setup paths take the next drive strength, and only the nets of the cells
-# that it sizes or moves are routed again (flow/nith_pol/eco_size.tcl).
-# The third round's repair had left sign-off's setup at -0.032 ns on 14
-# endpoints, through such stages, where it estimated -0.024 ns.
+# A last stage (eco4) on the third round's routed layout, with that
+# round's final extraction: each SRAM port's clock is moved earlier towards
+# the registers that capture its read data (flow/nith_pol/sram_clocks.tcl),
+# then single-drive stages over 0.25 ns on the worst setup paths take the
+# next drive strength, and only the nets of the cells that it sizes or
+# moves and the clock nets that it changes are routed again
+# (flow/nith_pol/eco_size.tcl).
 $(STAMPS)/top_eco4.sha256: $(TOP_ECO3)/6_final.spef $(STAMPS)/top_route.settings $(STAMPS)/top_eco4.settings \
-	flow/nith_pol/eco_size.tcl flow/nith_pol/grt.tcl flow/nith_pol/eco2.sdc flow/common/spef_scale.py
+	flow/nith_pol/eco_size.tcl flow/nith_pol/sram_clocks.tcl flow/common/macro_clocks.tcl flow/nith_pol/grt.tcl \
+	flow/nith_pol/eco2.sdc flow/common/spef_scale.py
 $(TOP_ECO)/5_route.odb: $(STAMPS)/top_eco4.sha256
 	mkdir -p $(@D)
 	rm -f $@

@@ -200,19 +200,15 @@ export EDGE_CLOCK_PORT      = clk
 export EDGE_CLOCK_TOLERANCE = 0.05
 # Each counter memory's clock pin is fed from the tree net that clocks it
 # nearest to this lead over the mean register arrival (flow/nith_pol/cts.tcl;
-# a negative lead is a lag). A lead of 0.30 moved both clocks of a counter
-# memory 1.09 ns earlier, and its write data then missed setup by 1.04 ns
-# at global route (run T19), so the mean's target is a lag.
+# a negative lead is a lag). Run T18 clocked the north memory 0.75 ns after
+# the mean: its 96 read bits failed sign-off by up to 0.29 ns, while its
+# write data met by 0.15 ns, so its clock has a window of -0.14 ns and the
+# read side, which no repair can shorten, gets it. A lead of 0.30 put that
+# memory 1.09 ns earlier at the tree (run T19, first try), and its write
+# data then read -1.04 ns at global route behind 1.45 ns of hold delay
+# cells. A lag of 0.30 (4.60 ns on T18's tree, mean 4.30) moves the north
+# memory about 0.3 ns earlier and leaves the south one (4.63 ns) where it is.
 export SRAM_CLOCK_LEAD = -0.30
-# A port's clock pin is also clocked no later than SRAM_READ_LAG ns after
-# the earliest register that captures its read data, as far as the setup of
-# the port's own inputs allows with SRAM_INPUT_MARGIN ns left at this stage.
-# With the mean's target alone, counter memory 0's port A was clocked 0.71
-# ns after its capture registers, which sit below clock gates that the tree
-# clocks early, and its read missed sign-off's setup by 0.025 ns (run T26).
-# Its port A inputs had 3.67 ns of setup, its port B inputs 0.73 ns.
-export SRAM_READ_LAG      = 0.25
-export SRAM_INPUT_MARGIN  = 0.50
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -391,4 +387,11 @@ export ECO_SIZE_SLACK_NS        = 0.05
 export ECO_SIZE_DELAY_NS        = 0.25
 export ECO_SIZE_PATHS           = 200
 export ECO_SIZE_PASSES          = 4
+# Before sizing, each SRAM port is clocked no later than ECO_SRAM_READ_LAG ns
+# after the earliest register that captures its read data, as far as its
+# own inputs' setup allows with ECO_SRAM_INPUT_MARGIN ns left
+# (flow/nith_pol/sram_clocks.tcl). The margin covers the wire from the new
+# feeding net, which the stage times on the old extraction.
+export ECO_SRAM_READ_LAG        = 0.25
+export ECO_SRAM_INPUT_MARGIN    = 0.30
 endif

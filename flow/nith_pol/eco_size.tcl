@@ -1,6 +1,7 @@
 # ============================================================================
 # eco_size.tcl
-# Slow weak stages on the worst setup paths, sized up
+# SRAM read clocks moved earlier, then slow weak stages on the worst setup
+# paths sized up
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -26,6 +27,17 @@ proc report_slack {label} {
   }
 }
 report_slack "Before sizing"
+
+# ----------------------------------------------------------------------------
+# SRAM read clocks
+# ----------------------------------------------------------------------------
+# Each SRAM port is clocked no later than ECO_SRAM_READ_LAG ns after the
+# earliest register that captures its read data, as far as its own inputs'
+# setup allows with ECO_SRAM_INPUT_MARGIN ns left (flow/nith_pol/sram_clocks.tcl)
+source [file join [file dirname [info script]] .. common macro_clocks.tcl]
+source [file join [file dirname [info script]] sram_clocks.tcl]
+set ::clock_nets [retarget_sram_read_clocks $::env(ECO_SRAM_READ_LAG) $::env(ECO_SRAM_INPUT_MARGIN)]
+report_slack "SRAM clocks moved, on the old wires"
 
 # ----------------------------------------------------------------------------
 # Stages to size
@@ -128,8 +140,8 @@ for {set pass 1} {$pass <= $::env(ECO_SIZE_PASSES)} {incr pass} {
   report_slack "After pass $pass, on the old wires"
 }
 set sized $::sized
-if {[dict size $sized] == 0} {
-  utl::error FLW 989 "No stage to size on the paths under $::env(ECO_SIZE_SLACK_NS) ns"
+if {[dict size $sized] == 0 && [llength $::clock_nets] == 0} {
+  utl::error FLW 989 "No SRAM clock to move and no stage to size on the paths under $::env(ECO_SIZE_SLACK_NS) ns"
 }
 
 # ----------------------------------------------------------------------------
@@ -162,12 +174,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and every clock net that an SRAM clock buffer left or joined
+foreach name $::clock_nets {
+  dict set nets $name [$block findNet $name]
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 987 "[dict size $nets] nets of sized or moved cells are routed again"
+utl::info FLW 987 "[dict size $nets] nets of sized or moved cells and moved SRAM clocks are routed again"
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
