@@ -394,4 +394,6 @@ export ECO_SIZE_PASSES          = 4
 # feeding net, which the stage times on the old extraction.
 export ECO_SRAM_READ_LAG        = 0.25
 export ECO_SRAM_INPUT_MARGIN    = 0.30
+# Diode repairs after the stage's route while a net is over the antenna limit
+export ECO_SIZE_ANTENNA_ROUNDS  = 3
 endif

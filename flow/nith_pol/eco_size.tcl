@@ -192,10 +192,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
   -droute_end_iter 64 -verbose 1
 
+# The routes of the sized nets can break the antenna rule again (run T27:
+# one distributor net at 357 against 200), so diodes are repaired and the
+# changed nets routed again, as the flow's route stage does, while a net is
+# over, ECO_SIZE_ANTENNA_ROUNDS times at most. A net still over stops the
+# stage.
+set round 0
+while {[check_antennas] && $round < $::env(ECO_SIZE_ANTENNA_ROUNDS)} {
+  incr round
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
+    -droute_end_iter 64 -verbose 1
+}
 set over [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antenna.rpt]
 if {$over} {
-  utl::warn FLW 988 "$over nets over the antenna limit after sizing"
+  utl::error FLW 988 "$over nets over the antenna limit after sizing and $round diode repairs"
 }
+utl::info FLW 990 "No net over the antenna limit after sizing, $round diode repairs"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
