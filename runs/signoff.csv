@@ -6,16 +6,16 @@ nith_pol,bench_throughput_mdps,120
 nith_pol,cell_area_um2,894174
 nith_pol,core_area_um2,7.53475e+06
 nith_pol,die_area_um2,7.66659e+06
-nith_pol,excepted_endpoints,18964
+nith_pol,excepted_endpoints,18958
 nith_pol,exceptions,29
-nith_pol,hold_slack_ns,0.030185
+nith_pol,hold_slack_ns,0.035399
 nith_pol,max_delays_ns,48.333
 nith_pol,period_ns,8.333
 nith_pol,power_mw,90.621
-nith_pol,setup_slack_ns,0.004764
+nith_pol,setup_slack_ns,0.086577
 nith_pol,synth_cells,27611
 nith_pol,timed_endpoints,80698
-nith_pol,wire_length_um,3.27821e+06
+nith_pol,wire_length_um,3.27901e+06
 pol_part,bench_latency_cycles,9
 pol_part,cell_area_um2,428659
 pol_part,core_area_um2,1.37077e+06
