@@ -9,17 +9,18 @@ Nith-POL integration notes
 
 Nith-POL is delivered to the chip as one hard block, ``nith_pol``, built in
 IHP SG13G2 for 120 MHz around four copies of the hardened partition
-``pol_part`` and two counter memories. Its figures are taken from run T25
-of the top and from run E17 of the partition, built by make in one build
-folder at commit 15ce97c, T25 on E17's views. The outline, macro
-placement, pin spans, tap positions and spare groups below were read on
-T25 and E17.
+``pol_part`` and two counter memories. Its figures are taken from run T27
+or T28 of the top and from run E19 of the partition, built by make from an
+empty build folder (commits f4b9a84 and 9d7bce4), where those runs measured
+them, and otherwise from run T25 of the top with E17 of the partition,
+the build of release 1.1 (commit 3ff64dd); each figure names its run. The
+outline, macro placement, pin spans and tap positions are the same in all
+of them.
 
-**Both levels give SIGNOFF PASS, and release 1.1 is commit 3ff64dd.** The
-build and its runs are summed up in section 10. Every measured
-figure below names the run it was taken from. Figures marked as estimates
-rest on the partition's timing models or on the typical corner alone
-(section 8.2).
+**The top is not signed off on main** (section 9). Release 1.1, with
+partition E17 and top T25, is the last design that both levels sign off.
+Figures marked as estimates rest on the partition's timing models or on
+the typical corner alone (section 8.2).
 
 1. Outline and pins
 ===================
@@ -113,25 +114,25 @@ nominal supply at its taps, and the drop in the chip's grid up to the taps
 needs a budget of the chip's own.
 
 The figures below are estimates. Power is computed at the typical corner
-(1.20 V, 25 C) only, and each partition copy enters T25's figure with the
-power of its own run (17.36 mW, E17) rather than with the block's workload.
-The standard-cell row comes instead from the idle and full-load runs of both
-final netlists with typical parasitics.
+(1.20 V, 25 C) only, and each partition copy enters the top's figure with
+the power of its own run (17.36 mW, E19) rather than with the block's
+workload. The standard-cell row comes instead from the idle and full-load
+runs of both final netlists with typical parasitics.
 
 ==============================================  ================================  =======
 Item                                            Figure                            Run
 ==============================================  ================================  =======
-Power at sign-off's workload, taken as full     90.62 mW, of which 72.78 mW in    T25
+Power at sign-off's workload, taken as full     90.67 mW, of which 72.80 mW in    T27
 load                                            the macros
 Supply current per rail, at 1.20 V              75.5 mA                           T25
 Current through one tap                         11.35 to 13.76 mA                 T25
 Standard-cell power, idle and full load         7.89 and 59.69 mW                 T25
-Static drop of the top, full load               0.343% (4.12 mV)                  T25
+Static drop of the top, full load               0.349% (4.18 mV)                  T27
 Static drop of the top, 1.25 x full load        0.428%, limit 1.25%               T25
-Static drop of the partition, full load         0.065% (0.78 mV)                  E17
-Static drop of the partition, 1.25 x full load  0.081%, limit 0.75%               E17
-Worst strap current at 1.25 x full load         0.20 of the DC limit (top),       T25, E17
-                                                0.11 (partition)
+Static drop of the partition, full load         0.065% (0.79 mV)                  E19
+Static drop of the partition, 1.25 x full load  0.082%, limit 0.75%               E19
+Worst strap current at 1.25 x full load         0.20 of the DC limit (top, T25),  T25, E19
+                                                0.11 (partition, E19)
 ==============================================  ================================  =======
 
 The current through each tap is read from the sign-off's drop solution of
@@ -164,19 +165,19 @@ Clock (ns)                              Slow         Typical      Fast         R
                                         1.08 V,      1.20 V,      1.32 V,
                                         125 C        25 C         -40 C
 ======================================  ===========  ===========  ===========  ======
-``clk``, block                          3.790        2.376        1.581        T25
-``tck``, block                          1.902        1.178        0.780        T25
-``clk``, partition from its own pin     2.651        1.629        1.050        E17
+``clk``, block                          3.810        2.391        1.592        T27
+``tck``, block                          1.954        1.211        0.800        T27
+``clk``, partition from its own pin     2.653        1.631        1.051        E19
 ======================================  ===========  ===========  ===========  ======
 
 The chip's registers on the block's ports should see their clock edge when
-the block's registers do, 3.790 ns after the edge at the ``clk`` pin at the
+the block's registers do, 3.810 ns after the edge at the ``clk`` pin at the
 slow corner. Any difference comes off the setup budget on one side of the
 port and the hold margin on the other. The port registers stand within
 0.424 ns of the mean arrival in ``func`` at the slow corner, and the
-clock-pin slew is 101.1 ps at the typical corner (both T25). The clock skew
-over the block was not read on T25 (T22: 1.300 ns). The load
-that the ``clk`` and ``tck`` pins put on the chip's tree is not measured.
+clock-pin slew is 121.3 ps at the typical corner (both T27). The clock
+skew over the block is 1.303 ns at the slow corner (T27). The load that
+the ``clk`` and ``tck`` pins put on the chip's tree is not measured.
 
 4. Resets
 =========
@@ -439,17 +440,16 @@ The set leaves out the following:
 
 The figures below rest on an abstract or on one corner, and are estimates.
 
-- The top's slack (T25: setup +0.0048 ns, hold +0.030 ns) is timed through
-  the partition's timing models, which were written from E17's extraction
+- The top's slack (T28: setup +0.087 ns, hold +0.035 ns) is timed through
+  the partition's timing models, which were written from E19's extraction
   scaled per corner as sign-off scales it, one corner a session, with the
   share of the partition's derates folded into each input check
   (``scripts/view_derates.tcl``); any timing view written from the top
   rests on the same models. The top's own hand-off Liberty keeps its input
   checks derate-free: its inputs are bounded by exceptions and a second
   clock, where the fold's measure does not hold. Flat timing of both final
-  netlists, with sign-off's port reference registers, gives setup +0.005
-  ns at the slow corner and hold +0.030 ns at the fast corner (T25 with
-  E17).
+  netlists was not run on T28; on T25 with E17 it gave setup +0.005 ns at
+  the slow corner and hold +0.030 ns at the fast corner.
 - Power, supply current and static drop (section 2.2) are computed at the
   typical corner only, with each partition copy at its own run's power.
 - Idle power (13.22% of full load, T25 with E17) uses the typical parasitics.
@@ -459,57 +459,37 @@ The figures below rest on an abstract or on one corner, and are estimates.
 9. Open items
 =============
 
-Both levels give SIGNOFF PASS, and release 1.1 is made (section 10). The
-items below are open, each with its figure. The first two are faults of
-release 1.1's GDS that sign-off does not judge. The flow on main after the
-release mends both (partition E18 and top T26), but T26 misses setup by
-0.032 ns on 14 endpoints and is not signed off, so the release stands.
+The items below are open, each with its figure and run.
 
 ======================  ===============================================================  ======
 Item                    State                                                            Run
 ======================  ===============================================================  ======
-Stricter antenna deck   One cell: ``u_part0``'s hold delay cell on the input port        T25
-                        ``bist_cmd[20]``, 10 um inside the spine edge, reads a
-                        cumulative ratio of 470.6 against the 220 that the sign-off
-                        notes let stand. The partition's port diode and the top's pin
-                        diode join that net through Metal5 only. Sign-off's own
-                        antenna check passes. T26: no ratio over 220
-Fill at the copies'     The kit's MnFil.c (Metal2 to Metal5) and TM1Fil.b are broken     T25
-edges                   where the top's wires run in the copies' die margin, which the
-                        partition had filled. T26: no marker of the kit's main and
-                        maximal decks in the bands at the copies' edges
-Thin margins            Setup is met by 4.8 ps at the top, and the partition's clock     T25, E17
-                        port skew is 0.496 ns against 0.5 ns
-Clean-checkout build    No ``make signoff`` from a clean checkout has run on this RTL    E17, T25
-                        (section 10)
+Top sign-off            T28 passed six sign-off checks in its record run (antenna,       T28
+                        slack, exceptions, routing, electrical, clocks); its complete
+                        sign-off and the own checks that follow it have no finished run
+Read clock of counter   The top's worst setup path is counter memory 0's read, +0.087    T28
+memory 0                ns; the last ECO stage moved its clock by one latency stage
+                        only, since it measures the capture registers' late arrival
+Hold into counter       +0.035 ns at the fast corner, the zero sweep's address into      T28
+memory 0                counter memory 0's port B
+Thin margins            The partition's clock port skew is 0.498 ns against 0.5 ns and   E19
+                        its setup +0.024 ns
+Own checks on T28       Flat timing, the top's decap, spares, drop and tap currents,     T25
+                        TM2.bR, scan shift, MBIST and idle power on the final netlists,
+                        and the hand-off views (section 8) were last made on T25 with
+                        E17
 ======================  ===============================================================  ======
 
-T25's complete sign-off passes every check, among them DRC, LVS, levels,
-antenna, electrical, clocks, crossings, the gate-level simulation, routing,
-static drop and power, in the release run. Its own checks pass on both
-final netlists for flat timing, MBIST (6,106 cycles, 18 of 18 macros) and
-scan shift (all 20 chains), and on the top for idle power (13.22% of full
-load against 15%), decap (4.60%), spare cells, static drop and strap
-current, and TopMetal2 spacing. The partition's sign-off (E17) passes every
-check, with setup +0.030 ns and hold +0.040 ns, and the top's LVS takes
-the partition's inside from it. The IDCODE manufacturer field is still 0
-(section 6.1).
+The IDCODE manufacturer field is still 0 (section 6.1).
 
 10. Release
 ===========
 
-Release 1.1 is commit 3ff64dd. Its views come from the build of E17 and
-T25: make in one build folder at commit 15ce97c, then ``signoff run
---release`` on each level. Both levels give SIGNOFF PASS in their release
-runs (partition E17: 30 checks; top T25: 31 checks, after a ``--record``
-run), and every own check of ``make signoff`` passes. The build was not one
-make from a clean checkout: the build folder of the previous build (E16
-and T24) was carried on, and make resumed from the changed stage by
-content, also in a clone laid anew over the same folder. Commits after
-15ce97c up to 3ff64dd changed records, the recorded sign-off figures and
-the flat-timing check only, and commits after 3ff64dd change records,
-pictures and the recorded sign-off figures only.
-
-Release 1.0 (commit b49fdd1, partition E14 and top T22) came before the
-partition's zero-sweep mend and before ``tms`` and ``tdi`` were timed from
-the falling edge of ``tck``.
+Release 1.1 is commit 3ff64dd, with partition E17 and top T25. Both levels
+give SIGNOFF PASS in their release runs (partition E17: 30 checks; top
+T25: 31 checks), and every own check of ``make signoff`` passed on them.
+Its GDS breaks two rules that sign-off does not judge: the kit's fill
+spacing (MnFil.c on Metal2 to Metal5, TM1Fil.b) where the top's wires run
+in the copies' die margin, and the stricter antenna deck at one cell on
+``u_part0``'s input ``bist_cmd[20]`` (470.6 against 220). Main mends both;
+the stricter deck and the edge check run on every ``make signoff``.
