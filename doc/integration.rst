@@ -9,16 +9,18 @@ Nith-POL integration notes
 
 Nith-POL is delivered to the chip as one hard block, ``nith_pol``, built in
 IHP SG13G2 for 120 MHz around four copies of the hardened partition
-``pol_part`` and two counter memories. Its figures are taken from run T27
-or T28 of the top and from run E19 of the partition, built by make from an
-empty build folder (commits f4b9a84 and 9d7bce4), where those runs measured
-them, and otherwise from run T25 of the top with E17 of the partition,
-the build of release 1.1 (commit 3ff64dd); each figure names its run. The
+``pol_part`` and two counter memories. Its figures are taken from run T28
+of the top and from run E19 of the partition, built by make from an empty
+build folder (signed off at commits 3133987 and f4b9a84), where those runs
+measured them, and otherwise from run T25 of the top with E17 of the
+partition, the build of release 1.1 (commit 3ff64dd); each figure names
+its run. The
 outline, macro placement, pin spans and tap positions are the same in all
 of them.
 
-**The top is not signed off on main** (section 9). Release 1.1, with
-partition E17 and top T25, is the last design that both levels sign off.
+**Both levels give SIGNOFF PASS on main: partition E19 and top T28**
+(section 9). Release 1.1, with partition E17 and top T25, is the last
+release.
 Figures marked as estimates rest on the partition's timing models or on
 the typical corner alone (section 8.2).
 
@@ -122,25 +124,25 @@ runs of both final netlists with typical parasitics.
 ==============================================  ================================  =======
 Item                                            Figure                            Run
 ==============================================  ================================  =======
-Power at sign-off's workload, taken as full     90.67 mW, of which 72.80 mW in    T27
+Power at sign-off's workload, taken as full     90.67 mW, of which 72.80 mW in    T28
 load                                            the macros
 Supply current per rail, at 1.20 V              75.5 mA                           T25
-Current through one tap                         11.35 to 13.76 mA                 T25
+Current through one tap                         11.36 to 13.77 mA                 T28
 Standard-cell power, idle and full load         7.89 and 59.69 mW                 T25
-Static drop of the top, full load               0.349% (4.18 mV)                  T27
-Static drop of the top, 1.25 x full load        0.428%, limit 1.25%               T25
+Static drop of the top, full load               0.348% (4.18 mV)                  T28
+Static drop of the top, 1.25 x full load        0.436%, limit 1.25%               T28
 Static drop of the partition, full load         0.065% (0.79 mV)                  E19
 Static drop of the partition, 1.25 x full load  0.082%, limit 0.75%               E19
-Worst strap current at 1.25 x full load         0.20 of the DC limit (top, T25),  T25, E19
-                                                0.11 (partition, E19)
+Worst strap current at 1.25 x full load         0.17 of the DC limit (top),       T28, E19
+                                                0.11 (partition)
 ==============================================  ================================  =======
 
 The current through each tap is read from the sign-off's drop solution of
-T25 by ``scripts/tap_currents.py``, which sums the current that leaves each
+T28 by ``scripts/tap_currents.py``, which sums the current that leaves each
 10 um tap along TopMetal2 and through its vias. The six taps of each rail
-carry 75.51 mA (VDD) and 75.52 mA (VSS) together, the outer taps on the
-south and north edges 12.46 to 13.76 mA and the middle ones 11.35 to
-11.74 mA.
+carry 75.55 mA (VDD) and 75.56 mA (VSS) together, the outer taps on the
+south and north edges 12.46 to 13.77 mA and the middle ones 11.36 to
+11.75 mA.
 
 3. Clocks
 =========
@@ -165,8 +167,8 @@ Clock (ns)                              Slow         Typical      Fast         R
                                         1.08 V,      1.20 V,      1.32 V,
                                         125 C        25 C         -40 C
 ======================================  ===========  ===========  ===========  ======
-``clk``, block                          3.810        2.391        1.592        T27
-``tck``, block                          1.954        1.211        0.800        T27
+``clk``, block                          3.810        2.391        1.592        T28
+``tck``, block                          1.954        1.211        0.800        T28
 ``clk``, partition from its own pin     2.653        1.631        1.051        E19
 ======================================  ===========  ===========  ===========  ======
 
@@ -175,8 +177,8 @@ the block's registers do, 3.810 ns after the edge at the ``clk`` pin at the
 slow corner. Any difference comes off the setup budget on one side of the
 port and the hold margin on the other. The port registers stand within
 0.424 ns of the mean arrival in ``func`` at the slow corner, and the
-clock-pin slew is 121.3 ps at the typical corner (both T27). The clock
-skew over the block is 1.303 ns at the slow corner (T27). The load that
+clock-pin slew is 121.3 ps at the typical corner (both T28). The clock
+skew over the block is 1.303 ns at the slow corner (T28). The load that
 the ``clk`` and ``tck`` pins put on the chip's tree is not measured.
 
 4. Resets
@@ -448,8 +450,8 @@ The figures below rest on an abstract or on one corner, and are estimates.
   rests on the same models. The top's own hand-off Liberty keeps its input
   checks derate-free: its inputs are bounded by exceptions and a second
   clock, where the fold's measure does not hold. Flat timing of both final
-  netlists was not run on T28; on T25 with E17 it gave setup +0.005 ns at
-  the slow corner and hold +0.030 ns at the fast corner.
+  netlists, with sign-off's port reference registers, gives setup +0.024 ns
+  at the slow corner and hold +0.035 ns at the fast corner (T28 with E19).
 - Power, supply current and static drop (section 2.2) are computed at the
   typical corner only, with each partition copy at its own run's power.
 - Idle power (13.22% of full load, T25 with E17) uses the typical parasitics.
@@ -459,14 +461,13 @@ The figures below rest on an abstract or on one corner, and are estimates.
 9. Open items
 =============
 
-The items below are open, each with its figure and run.
+Both levels give SIGNOFF PASS, E19 in ``make signoff`` at commit f4b9a84
+and T28 in ``make signoff`` at commit 3133987 with E19's sign-off taken
+as made. The items below are open, each with its figure and run.
 
 ======================  ===============================================================  ======
 Item                    State                                                            Run
 ======================  ===============================================================  ======
-Top sign-off            T28 passed six sign-off checks in its record run (antenna,       T28
-                        slack, exceptions, routing, electrical, clocks); its complete
-                        sign-off and the own checks that follow it have no finished run
 Read clock of counter   The top's worst setup path is counter memory 0's read, +0.087    T28
 memory 0                ns; the last ECO stage moved its clock by one latency stage
                         only, since it measures the capture registers' late arrival
@@ -474,10 +475,9 @@ Hold into counter       +0.035 ns at the fast corner, the zero sweep's address i
 memory 0                counter memory 0's port B
 Thin margins            The partition's clock port skew is 0.498 ns against 0.5 ns and   E19
                         its setup +0.024 ns
-Own checks on T28       Flat timing, the top's decap, spares, drop and tap currents,     T25
-                        TM2.bR, scan shift, MBIST and idle power on the final netlists,
-                        and the hand-off views (section 8) were last made on T25 with
-                        E17
+Views of T28            The hand-off views (section 8), the idle power and the scan      T25
+                        chain lengths and spare-group positions above were last made
+                        or read on T25 with E17
 ======================  ===============================================================  ======
 
 The IDCODE manufacturer field is still 0 (section 6.1).

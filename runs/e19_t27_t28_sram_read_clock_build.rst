@@ -172,10 +172,37 @@ failed any more; commit 3133987 removed the row and committed
 Final sign-off run
 ==================
 
-``make -j3 -o signoff-pol_part signoff`` was started in the clean
-checkout pulled to commit 3133987 (E19's sign-off taken as made, its
-inputs being unchanged since f4b9a84). It had not ended when this record
-was written.
+``make -j3 -o signoff-pol_part signoff`` in the clean checkout pulled to
+commit 3133987, with E19's sign-off taken as made (its inputs are
+unchanged since f4b9a84), 03:22 to about 04:10 UTC
+(``runs/excerpts/nith_pol_t28_signoff.txt``)::
+
+    PASS  drc          3 of 3 items passed, 2424 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nith_pol: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.087 ns and hold +0.035 ns as in the record run, ``clk`` port
+skew 0.424 ns, clock-pin slew 121.3 ps, static drop 0.348%, 90.67 mW.
+The own checks of the same run::
+
+    PASS  strict antenna: no ratio over 220 (28 markers between 200 and 220)
+    PASS  edge DRC: 0 markers in 4 bands
+    PASS  scan, SCAN PASS 20 chains
+    check_scan_in_loads: PASS (19 scan data pins with SCE from scan_en, 16 through partition scan inputs)
+    PASS  tm2_spacing  nith_pol, layer 134/0, 79 merged shapes, 0 pairs under 5 um beside a line over 5 um for over 50 um
+    PASS  decap_spares  decap 4.59%, spares 2.23% in 122 groups of 895210 um2 of cells, reach 117.5 um at (1727.6, 148.8) over 74536 points at 5 um
+    PASS  ir_em  drop 0.348% at full load (sign-off 0.348%), 0.436% at x1.25 against 1.250%; 0 current misses at x1.25 in 615785 grid segments
+    PASS  func slow: setup 0.024 ns, hold 0.063 ns, 0 unconstrained endpoints
+    PASS  func fast: setup 2.468 ns, hold 0.035 ns, 0 unconstrained endpoints
+
+(flat timing passed in all three modes at both corners; the tap currents
+were 11.36 to 13.77 mA a tap, 75.55 mA on VDD and 75.56 mA on VSS.)
+MBIST on both final netlists passed (``PASS  seed 1: 18 of 18 macros
+pass, 6106 cycles (limit 50000)``). Idle power, the last step, was still
+running when this record was committed, so it has no verdict here.
+
+The two levels were thus signed off in two ``make signoff`` runs of two
+commits whose partition inputs are equal, not in one run of one commit.
 
 Figures
 =======
@@ -187,7 +214,8 @@ Setup, slow corner        -0.025 ns       +0.087 ns       +0.087 ns
 Endpoints that miss       13              0               0
 Hold                      +0.044 ns       +0.035 ns       +0.035 ns
 Antenna, sign-off         passes          1 net, 357.0    passes
-Power                     90.67 mW        90.67 mW        not run
+Verdict                   FAIL            FAIL            PASS, 31 checks
+Power                     90.67 mW        90.67 mW        90.67 mW
 ========================  ==============  ==============  ==============
 
 Open

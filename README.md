@@ -25,59 +25,47 @@ from an empty build folder, E19 at commit f4b9a84 and T28 at 9d7bce4
 
 ## Sign-off state
 
-**The top is not signed off on main.** Release 1.1 (commit 3ff64dd,
-partition E17 and top T25) is the last signed-off design; its GDS breaks
-the kit's fill spacing at the partition copies' edges and the stricter
-antenna deck at one partition input, which main mends. The last finished
-layouts of main are partition E19 and top T28, at commit 9d7bce4.
+**Both levels give SIGNOFF PASS on main: partition E19 and top T28.**
 
+- Top `nith_pol`, run T28: SIGNOFF PASS with 31 checks in `make -j3 -o
+  signoff-pol_part signoff` in a clean checkout of commit 3133987
+  (`runs/excerpts/nith_pol_t28_signoff.txt`): setup +0.087 ns at counter
+  memory 0's read into `u_drop_counters`, hold +0.035 ns at the fast
+  corner, `clk` port skew 0.424 ns (limit 0.5), DRC (main and density
+  decks) and LVS clean, static drop 0.348%, 90.67 mW. The own checks of the
+  same run passed on T28 with E19: the stricter antenna deck (no ratio over
+  220, 28 markers from 200 to 220), the edge DRC (no marker in the four
+  bands), TM2.bR, decap and spares, static drop and strap current, tap
+  currents, the scan inputs' loads, scan shift on all 20 chains, and flat
+  timing in every mode at both corners. MBIST on the final netlists passed (6,106 cycles, 18 of 18 macros). Idle power on the final netlists was still running when this commit was made, so it has no verdict here (13.22% on T25 with E17).
 - Partition `pol_part`, run E19: SIGNOFF PASS with 30 checks, the kit's
-  extra DRC rules included, in `make signoff` at commit f4b9a84
+  extra DRC rules included, in `make -j2 signoff` at commit f4b9a84
   (`runs/excerpts/pol_part_e19_signoff.txt`): setup +0.024 ns, hold
-  +0.040 ns, clock port skew 0.498 ns (limit 0.5), 17.36 mW. Commit
-  9d7bce4 changes only the top's flow, so E19 is main's partition.
-- Top `nith_pol`, run T27 (the last ECO stage's first form, commit
-  f4b9a84): SIGNOFF FAIL in the same `make signoff`, 29 checks passed,
-  among them slack (setup +0.087 ns, hold +0.035 ns), DRC and LVS
-  (`runs/excerpts/nith_pol_t27_signoff.txt`). It failed the antenna
-  check on one net that the stage's own route left at a ratio of 357
-  against 200, and the record check's excepted_endpoints stood open under
-  its `signoff/pending` row. The stricter antenna deck failed on the same
-  net (10 markers over 220, worst 474.3). The own checks that follow the
-  top's sign-off in `make signoff` did not run, since make stopped there.
-- Top T28 (commit 9d7bce4): the same stage with diodes repaired while a
-  net is over the limit. Its record run (`signoff run --record --only
-  antenna,slack,exceptions,routing,electrical,clocks`,
-  `runs/excerpts/nith_pol_t28_record.txt`) passed those six checks: setup
-  +0.087 ns at counter memory 0's read into `u_drop_counters`, hold +0.035
-  ns, no net over the antenna limit, routing clean, and it wrote the top's
-  rows of `runs/signoff.csv` that moved (setup, hold, excepted_endpoints
-  18,958, wire length).
-- `make -j3 -o signoff-pol_part signoff` in a clean checkout of commit
-  3133987, which takes E19's sign-off as made: started; this commit was
-  made before it ended, so its verdict is not known here.
-
-What stands between main and sign-off: a complete sign-off of T28 that
-passes, and every own check of `make signoff` on it. T28 has passed the
-antenna, slack, exceptions, routing, electrical and clocks checks; T27,
-whose layout differs from T28's by the antenna repair of one net, passed
-every other sign-off check, DRC and LVS among them.
+  +0.040 ns, clock port skew 0.498 ns (limit 0.5), 17.36 mW; its decap,
+  spares and drop checks passed in that run. The commits after f4b9a84
+  change only the top's flow and records, so the run at 3133987 took this
+  sign-off as made (`-o signoff-pol_part`): the two levels were not signed
+  off in one `make signoff` of one commit.
+- Both levels were built by make from an empty build folder
+  (`runs/e19_t27_t28_sram_read_clock_build.rst`). Release 1.1 (commit
+  3ff64dd, E17 and T25) is the last release; main mends two faults of its
+  GDS that sign-off does not judge (the kit's fill spacing at the copies'
+  edges and one partition input over the stricter antenna deck).
 
 ## Targets
 
 Each figure names its run (see `runs/index.rst`) and the commit at which
-it was measured. E19 and T27 were built by make from an empty build folder,
-the top from its clock tree on in `make signoff` at commit f4b9a84;
-their figures come from that run unless the row says otherwise. A row that
-names an older run holds a figure that this build did not measure again.
+it was measured. E19 and T28 were built by make from an empty build
+folder (`runs/e19_t27_t28_sram_read_clock_build.rst`). A row that names an
+older run holds a figure that this build did not measure again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block throughput, strict rotation | >= 120 M/s | 120 M/s | block bench `saturation` in the top's sign-off, T27, f4b9a84 |
+| Block throughput, strict rotation | >= 120 M/s | 120 M/s | block bench `saturation` in the top's sign-off, T28, 3133987 |
 | Full load carried (108 M/s offered) | no growing backlog | 108.11 of 108.03 M/s | same |
 | Partition latency | <= 11 cycles | 9 cycles | partition bench in the partition's sign-off, E19, f4b9a84 |
-| MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | block bench in the top's sign-off, T27, f4b9a84 |
-| MBIST run, final netlists | < 50,000 cycles | not run on T27 or T28 (below); 6,106 cycles, 18 of 18, on T25 with E17 | `scripts/mbist_final.sh` in `make signoff`, T25 with E17, 3ff64dd |
+| MBIST run, RTL | < 50,000 cycles | 6,105 cycles, 18 of 18 macros pass | block bench in the top's sign-off, T28, 3133987 |
+| MBIST run, final netlists | < 50,000 cycles | 6,106 cycles, 18 of 18 macros pass | `scripts/mbist_final.sh` in `make signoff`, T28 with E19, 3133987 |
 | Partition routed setup, slow corner, sign-off | >= 0 ns | +0.024 ns, the aging sweep's `u_sweep/floor[0]` into the subscriber SRAM's `A_MEN` | E19, f4b9a84 |
 | Partition routed hold, every corner, sign-off | >= 0 ns | met, +0.040 ns at the fast corner | E19, f4b9a84 |
 | Partition clock port skew, sign-off | <= 0.5 ns | 0.498 ns, 2 ps inside the limit | E19, f4b9a84 |
@@ -95,25 +83,29 @@ names an older run holds a figure that this build did not measure again.
 | Partition mutants | 85% / 70% | 96.7% (29 of 30) / 75.0% (15 of 20) | E19, f4b9a84 |
 | Partition coverage | 90% lines and branches | 100% / 100% (449 lines, 187 branches) | E19, f4b9a84 |
 | Partition placed setup, slow corner | >= -0.42 ns | -0.00 ns after placement repair | E19's build |
-| Top placed setup, slow corner | >= -0.42 ns | -0.04 ns after placement repair | T27's build |
-| Top routed setup, slow corner, sign-off | >= 0 ns | T27: +0.087 ns in func and mbist, counter memory 0's read into `u_drop_counters`; T28: +0.087 ns, the same path | T27 in `make signoff`, f4b9a84; T28 in `signoff run --record --only antenna,slack,exceptions,routing,electrical,clocks`, 9d7bce4 |
-| Top routed hold, every corner, sign-off | >= 0 ns | T27: met, +0.035 ns at the fast corner (the zero sweep's address into counter memory 0's `B_ADDR`); T28: +0.035 ns, the same path | same |
-| Top fanout, slew, capacitance, port buffers, sign-off | no violation | T27: none; `clk` port skew 0.424 ns (limit 0.5), clock-pin slew 121.3 ps (limit 150) | T27 in `make signoff`, f4b9a84 |
-| Top antenna, sign-off | ratio <= 200 | T27: fails, `u_distributor/net2141` at 357.0 on Metal3; T28: passes | same; T28 in `signoff run --record --only antenna,slack,exceptions,routing,electrical,clocks`, 9d7bce4 |
-| Stricter antenna deck, top GDS with the partitions' and SRAMs' metal | no ratio over 220 | T27: fails, 10 markers over 220 at that net, worst 474.3; T28: not yet judged (below) | `make check-antenna-strict`, T27 in `make signoff`, f4b9a84; T28 in the final `make signoff`, 3133987 |
-| Kit main and maximal decks, bands at the copies' edges | no marker | not run on T27 or T28; T26 had none in the four bands | `make check-edge-drc`, T26, a0bcc56 |
-| Top DRC, main and density rules | clean | T27: clean; a design of over 10,000 cells leaves the extra rules out | T27 in `make signoff`, f4b9a84 |
-| Top LVS | clean | T27: clean, the partition taken from its own passing run | same |
-| Top static drop, sign-off | within the share | T27: 0.349% at full load (4.18 mV) | same |
-| Top power, sign-off workload | estimate | T27: 90.67 mW, 72.80 mW of it in the macros | same |
-| Top after clock tree | >= 0 ns | -0.017 ns, 1 endpoint (placement parasitics) | T27's build, f4b9a84 |
+| Top placed setup, slow corner | >= -0.42 ns | -0.04 ns after placement repair | T28's build |
+| Top routed setup, slow corner, sign-off | >= 0 ns | +0.087 ns in func and mbist, counter memory 0's read into `u_drop_counters` | T28 in `make signoff`, 3133987 |
+| Top routed hold, every corner, sign-off | >= 0 ns | met, +0.035 ns at the fast corner (the zero sweep's address into counter memory 0's `B_ADDR`) | same |
+| Top fanout, slew, capacitance, port buffers, sign-off | no violation | none; `clk` port skew 0.424 ns (limit 0.5), clock-pin slew 121.3 ps (limit 150) | same |
+| Top antenna, sign-off | ratio <= 200 | no net over (T27: `u_distributor/net2141` at 357.0, before the stage's diode repair) | same |
+| Stricter antenna deck, top GDS with the partitions' and SRAMs' metal | no ratio over 220 | none over 220, 28 markers from 200 to 220 at 6 places | `make check-antenna-strict` in `make signoff`, T28, 3133987 |
+| Kit main and maximal decks, bands at the copies' edges | no marker | none in the four bands, 15 um inside to 10 um outside each copy | `make check-edge-drc` in `make signoff`, T28, 3133987 |
+| Top DRC, main and density rules | clean | clean; a design of over 10,000 cells leaves the extra rules out | T28 in `make signoff`, 3133987 |
+| Top LVS | clean | clean, the partition taken from its own passing run | same |
+| Top IR and strap current | within the share | 0.436% at 1.25 x full load (0.348% at full load) against the top's 1.25%, worst share Metal1 0.17 of its limit; 11.36 to 13.77 mA a tap | `scripts/check_ir_em.py`, `scripts/tap_currents.py` in `make signoff`, T28, 3133987 |
+| Top power, sign-off workload | estimate | 90.67 mW, 72.80 mW of it in the macros | T28 in `make signoff`, 3133987 |
+| Top after clock tree | >= 0 ns | -0.017 ns, 1 endpoint (placement parasitics) | T28's build, f4b9a84 |
 | Top at global route | >= 0 ns | setup -0.657 ns, hold -0.303 ns, before the ECO rounds | same |
 | Top global route overflow | 0 | 0 | same |
 | Top detailed route | 0 violations | 0 after the route stage and after each ECO round | same |
-| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 41,471 placed at the end | T27, f4b9a84 |
-| Block mutants | 85% / 70% | 93.3% (28 of 30) / 90.0% (18 of 20) | T27 in `make signoff`, f4b9a84 |
+| Top cells (plan 12,000) | 1.5 x 24,000 | 27,611 synthesized, 41,473 placed at the end | T28, 3133987 |
+| Block mutants | 85% / 70% | 93.3% (28 of 30) / 90.0% (18 of 20) | T28 in `make signoff`, 3133987 |
 | Block coverage | 90% lines and branches | 100% lines (1,021), 99.6% branches (528 of 530) | same |
-| Flat timing, top decap and spares, top IR and strap current, tap currents, TM2.bR, scan shift, MBIST and idle power on the final netlists | pass | not run on T27 or T28: `make signoff` stops at the top's failed sign-off; all passed on T25 with E17 (release 1.1) | `make signoff`, T25, 3ff64dd |
+| Top decap and spare groups | >= 4%; >= 1.5%, reach <= 120 um, groups <= 50 um | decap 4.59%; spares 2.23% in 122 groups, reach 117.5 um | `scripts/check_decap_spares.py` in `make signoff`, T28, 3133987 |
+| TopMetal2 spacing (TM2.bR) | no pair | none among 79 merged shapes of the top's GDS | `scripts/check_tm2_spacing.py` in `make signoff`, T28, 3133987 |
+| Flat timing, both final netlists | >= 0 ns | passes in every mode at both corners with sign-off's port reference registers: slow setup +0.024 ns (func, mbist; a partition path), scan +2.240 ns, hold 0.063 ns; fast hold 0.035 ns | `scripts/flat_timing.sh` in `make signoff`, T28 with E19, 3133987 |
+| Scan shift, 20 chains | every chain end to end | SCAN PASS on the final netlists | `make check-scan` in `make signoff`, T28 with E19, 3133987 |
+| Idle power | <= 15% of full load | no verdict on T28: the step was still running when this was committed; 13.22% on T25 with E17 | `scripts/idle_power.sh` in `make signoff`, T25 with E17, 3ff64dd |
 | Channel between partitions | <= 40 um | 39.48 um (the floorplan is unchanged since) | T14, 4359684 |
 
 ## Status
@@ -123,12 +115,13 @@ reference model; the RTL of both levels, frozen (below); both benches; the
 four-state check; the MBIST fault test; scan chains of both levels with
 the shift simulation; both levels built by make from committed files to
 their final GDS from an empty build folder, ECO stages included (E19,
-T27, T28); the partition's sign-off (E19, SIGNOFF PASS); release 1.1; CI.
+T28); the sign-off of partition E19 and top T28, SIGNOFF PASS at both
+levels, with every own check of `make signoff` but idle power passing on
+them (above);
+release 1.1; CI.
 
 Open, each with its figure:
 
-- Top sign-off: T28 is not signed off: its complete sign-off and the own
-  checks that follow it in `make signoff` have no finished run (above).
 - SRAM read clocks: the last ECO stage measures the capture registers with
   their late arrival, while setup takes their early arrival, so it moved
   counter memory 0's port A by one latency stage where its lag asked for
@@ -137,14 +130,19 @@ Open, each with its figure:
   into counter memory 0's port B (T28).
 - Antenna diodes: 76 of the partition's 110 port diodes stand over 5 um
   from their gate and 369 of the top's 460 pin diodes over 10 um from the
-  pin, since the rows there are full (E19, T27). The layers that join each diode
+  pin, since the rows there are full (E19, T28). The layers that join each diode
   were not traced, so a new route can move a fault to another net; the
   stricter deck runs on every `make signoff`.
 - The edge check covers the bands around the copies, not the die margin
   along the spine, where only sign-off's main and density decks run.
-- The hand-off views (`make handoff`, `doc/handoff.rst`) and the figures
-  of `doc/integration.rst` that come from the own checks were made on T25
-  and E17 (release 1.1), not on E19 and T28.
+- The hand-off views (`make handoff`, `doc/handoff.rst`) were built from
+  T25 and E17 (release 1.1), not from E19 and T28, and no release has
+  been made of T28.
+- Idle power on T28 with E19 has no verdict yet: `make signoff`'s last
+  step was still running when this was committed.
+- The two levels were signed off in two `make signoff` runs, E19 at
+  commit f4b9a84 and T28 at 3133987 with E19's sign-off taken as made,
+  not in one run of one commit.
 - The top's own hand-off Liberty keeps its input checks derate-free: its
   inputs are bounded by exceptions and a second clock, where the fold of
   the partition's views (`scripts/view_derates.tcl`) does not hold.
