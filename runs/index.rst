@@ -99,4 +99,5 @@ T26   nith_pol   sizing, sign-off FAIL       -0.025      -0.125     0.044      0
 E19   pol_part   make sign-off, PASS         0.024       -          0.040      0       clean     -     27,002 placed          ``e19_t27_t28_sram_read_clock_build``
 T27   nith_pol   SRAM clock stage, FAIL ANT  0.087       -          0.035      0       clean     -     41,471 placed          ``e19_t27_t28_sram_read_clock_build``
 T28   nith_pol   antenna repair, record run  0.087       -          0.035      0       -         -     -                      ``e19_t27_t28_sram_read_clock_build``
+T28   nith_pol   make sign-off, PASS         0.087       -          0.035      0       clean     -     41,473 placed          ``e19_t27_t28_sram_read_clock_build``
 ====  =========  ==========================  ==========  =========  =========  ======  ========  ====  =====================  =============================
